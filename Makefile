@@ -1,0 +1,28 @@
+# ======================================================================
+# Makefile -- builds, checks and hands off the normalizer
+# ======================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/normalizer.toml
+BUILD   := build
+
+.PHONY: all test ci signoff early clean
+
+all: final
+
+# ---------------------------------------------------------------- checks
+# CI's test: lock, design rules and the bench on the RTL, then mutants
+test:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+ci: test flow-ci early
+
+early:
+	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB)
+
+# ---------------------------------------------------------------- parts
+include model/model.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model

@@ -1,0 +1,41 @@
+# ======================================================================
+# normalizer.toml -- sign-off configuration of the normalizer
+# ======================================================================
+
+include = "signoff/normalizer.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/flow/results/asap7/normalizer/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/normalizer/base/6_final.odb"
+gds   = "build/flow/results/asap7/normalizer/base/6_final.gds"
+
+# ---------------------------------------------------------------- macros
+# The kit ships no model of the 128x64 RAM and ORs writes in the 256x128
+# one, so both use the project's models.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "func_swoff"
+sdc  = ["flow/sdc/func_swoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["flow/sdc/mbist.sdc"]
