@@ -117,7 +117,7 @@ segments of its flow have left. With offset O and end O + L, the segment is:
    overlapping  O before E           bytes below E are checked or counted as
                                      unchecked; bytes from E on, if any, are
                                      forwarded with egress offset E, and E
-                                     becomes O + L
+                                     becomes O + L if that is after E
    early        O after E            held, or dropped and counted (3.4)
    ============ ==================== =========================================
 
@@ -186,31 +186,32 @@ address or resource.
 
 .. table:: Requests that meet
 
-   ============================== ============================================
-   Requests                       Outcome
-   ============================== ============================================
-   two segments of one flow, back each is classified against the context that
-   to back                        the previous one left, with no gap
-   insert and compare of one      the compare sees the insert, whatever the
-   digest word                    distance between them
-   beats accepted after a release they are classified after the release has
-   was requested                  updated the flow's context
-   released beats and forward     released beats leave after every forward
-   beats                          beat classified before the release and before
-                                  every forward beat classified after it
-   mismatch and beats of the same segments whose first beat is classified
-   flow in flight                 after the mismatch are discarded
-   power-down during a release    the piece being sent is finished, the rest
-                                  of the flow's pieces are lost and counted
-   two events in one cycle        both queued in source order (digest,
-                                  classifier, power), or dropped and counted
-                                  when the queue is full
-   APB clear and core increment   the counter reads 0 after the clear, and an
-   of one counter in one cycle    increment in that same cycle is lost
-   flow command and segments of   the command takes effect between segments:
-   its flow                       segments whose first beat was transferred
-                                  before ``in_ready`` fell use the old context
-   ============================== ============================================
+   ======================================================== ============================================
+   Requests                                                 Outcome
+   ======================================================== ============================================
+   two segments of one flow, back to back                   each is classified against the context that
+                                                            the previous one left, with no gap
+   insert and compare of one digest word                    the compare sees the insert, whatever the
+                                                            distance between them
+   beats accepted after a release was requested             they are classified after the release has
+                                                            updated the flow's context
+   released beats and forward beats                         released beats leave after every forward
+                                                            beat classified before the release and
+                                                            before every forward beat classified after
+                                                            it
+   mismatch and beats of the same flow in flight            segments whose first beat is classified
+                                                            after the mismatch are discarded
+   power-down during a release                              the piece being sent is finished, the rest
+                                                            of the flow's pieces are lost and counted
+   two events in one cycle                                  both queued in source order (digest,
+                                                            classifier, power), or dropped and counted
+                                                            when the queue is full
+   APB clear and core increment of one counter in one cycle the counter reads 0 after the clear, and an
+                                                            increment in that same cycle is lost
+   flow command and segments of its flow                    the command takes effect between segments:
+                                                            segments whose first beat was transferred
+                                                            before ``in_ready`` fell use the old context
+   ======================================================== ============================================
 
 5 Events
 --------
@@ -245,27 +246,27 @@ effect.
 
 .. table:: Register map
 
-   ====== ============ ===== ====== =============================================
-   Offset Name         Clock Access Fields
-   ====== ============ ===== ====== =============================================
-   0x000  ID           pclk  RO     0x464E_0001
-   0x004  CONFIG       pclk  RO     [3:0] digest banks (4), [15:8] flows - 1
-                                    (127), [23:16] hold blocks - 1 (127)
-   0x008  FLOW_OFFSET  pclk  RW     [31:5] offset for the next flow command,
-                                    [4:0] read as 0
-   0x00C  FLOW_CMD     core  WO     [6:0] flow: re-opens the flow at FLOW_OFFSET
-                                    with its drop flag clear, its compare window
-                                    empty and its held pieces freed
-   0x010  STATUS       core  RO     [0] reset sweep done, [1] switched domain on,
-                                    [2] sw_sleep_ack, [3] BIST running,
-                                    [4] BIST done, [5] flow command busy
-   0x014  BIST_CTRL    core  WO     [0] start memory BIST on all ten macros
-   0x018  BIST_FAIL    core  RO     [9:0] failing macro, by table 7
-   0x040  DROP0..3     core  RO     drop flags of flows 32k to 32k+31, k = 0..3,
-   ..0x04C                          at 0x040 + 4k
-   0x100  COUNT0..13   core  RW     counters by table 6; a write of any value
-   ..0x134                          clears the counter
-   ====== ============ ===== ====== =============================================
+   ============ ============ ===== ====== =============================================
+   Offset       Name         Clock Access Fields
+   ============ ============ ===== ====== =============================================
+   0x000        ID           pclk  RO     0x464E_0001
+   0x004        CONFIG       pclk  RO     [3:0] digest banks (4), [15:8] flows - 1
+                                          (127), [23:16] hold blocks - 1 (127)
+   0x008        FLOW_OFFSET  pclk  RW     [31:5] offset for the next flow command,
+                                          [4:0] read as 0
+   0x00C        FLOW_CMD     core  WO     [6:0] flow: re-opens the flow at FLOW_OFFSET
+                                          with its drop flag clear, its compare window
+                                          empty and its held pieces freed
+   0x010        STATUS       core  RO     [0] reset sweep done, [1] switched domain on,
+                                          [2] sw_sleep_ack, [3] BIST running,
+                                          [4] BIST done, [5] flow command busy
+   0x014        BIST_CTRL    core  WO     [0] start memory BIST on all ten macros
+   0x018        BIST_FAIL    core  RO     [9:0] failing macro, by table 7
+   0x040..0x04C DROP0..3     core  RO     drop flags of flows 32k to 32k+31, k = 0..3,
+                                          at 0x040 + 4k
+   0x100..0x134 COUNT0..13   core  RW     counters by table 6; a write of any value
+                                          clears the counter
+   ============ ============ ===== ====== =============================================
 
 Counters are 32 bits and wrap. A read returns the counter's value in one
 cycle of ``clk``. The counters are listed below.

@@ -1,0 +1,158 @@
+.. ======================================================================
+.. design_review.rst -- findings of the design reviews and their fixes
+.. ======================================================================
+
+Fragment Normalizer Design Review
+=================================
+
+1 Findings
+----------
+
+The plan was reviewed against the requirements before any design work, by
+engineers who had no part in it. They worked concrete cases through it step by
+step and recomputed its budgets, and reported only faults that they could show.
+The plan was then fixed.
+
+The findings are listed below with their fixes and the test or run that covers
+each. A test is a run of the testbench, named by its ``+test`` argument, and
+``make model`` runs the protocol models.
+
+.. table:: Findings
+
+   ==== ======== ====================================== ====================================== ========================
+   ID   Severity Failing case                           Fix, or reason for none                Covered by
+   ==== ======== ====================================== ====================================== ========================
+   R1   high     Flow A expects 0 and holds a piece at  Beats accepted after a release request ``+test=review``, ``make
+                 64. A gap fill of 0 to 63 requests a   wait unclassified in the skid buffer   model``
+                 release, and A's next segment at 128,  until the release writes the context,
+                 accepted behind the registered         and the walk goes on while the next
+                 ``in_ready``, is classified against 64 piece starts at or before the new
+                 as early and appended during the walk, expected offset.
+                 so it is never released and the flow
+                 stalls.
+   R2   high     A release started while the gap fill's The first release read waits until S1  ``+test=review``, ``make
+                 last beat and the beats behind it are  to S4 hold no forward beat.            model``
+                 in S1 to S4 collides with them at the
+                 merge or overtakes them.
+   R3   high     A bad retransmission is followed at    Drop flags are a flop vector, set only ``+test=review``
+                 once by a 46-beat segment of the same  by the digest engine and cleared only
+                 flow, which took drop 0 by bypass. The by a flow command.
+                 mismatch sets the drop flag, and the
+                 segment's write-back clears it again.
+   R4   medium   Segments 1, 4, 3 and 2 of one flow     An early segment also becomes the new  ``+test=review``
+                 arrive in that order. Segment 3 starts head when it ends at or before the
+                 below the end of the held segment 4    head's offset.
+                 and is dropped under an append-only
+                 rule.
+   R5   low      With the next link in the descriptor   Next links are a 7-bit flop array, so  ``+test=rate`` (two-beat
+                 word, a two-beat early segment needs   an early segment needs two port        early segments of
+                 three descriptor port cycles, so       cycles.                                interleaved flows)
+                 interleaved short early segments lose
+                 rate.
+   R6   high     The hold epoch wraps after four power  A list-valid flop vector on VDD,       ``+test=power`` (five
+                 cycles. The stale head of a flow that  cleared whole at power-down, replaces  power cycles, one idle
+                 stayed idle becomes valid again and    the epoch.                             flow holding a piece)
+                 links into blocks of another flow.
+   R7   high     ``sw_sleep_req`` falls before the      The clamp enable is the sequencer flop ``+test=power``, netlist
+                 dying rail pulls the synchronized      OR the inverted raw ``sw_pwr_good``.   power-cycle simulation
+                 ``sw_pwr_good`` low, and the block     An unrequested fall ends the release,
+                 powers up into a collapsing rail. A    counts the held pieces as lost and
+                 fall of power-good without a request   restores ``in_ready``. Power-up starts
+                 clamps nothing.                        on levels (C3), and the chip's
+                                                        controller holds ``sw_sleep_req`` high
+                                                        until the rail is good again.
+   R8   high     One-beat segments A and B of one flow  As R1, and the release's context write ``+test=review``, ``make
+                 arrive on consecutive clocks. A        replaces any queued write-back of the  model``
+                 reaches the head, B is forwarded ahead same flow.
+                 of the held data, bytes leave twice,
+                 and B's queued write-back lands after
+                 the release's write and moves the flow
+                 backwards.
+   R9   medium   ``presetn`` alone resets one toggle of Each reset is synchronized into the    ``+test=resets``
+                 the APB handshake, and the core        other domain, both toggles and the
+                 performs an access that was never      request register are reset while
+                 made. ``rst_n`` alone makes the core   either is seen, accesses during either
+                 repeat the last access.                reset end at once with
+                                                        ``apb_pslverr``, and ``rst_n`` lasts
+                                                        at least three ``pclk`` periods.
+   R10  medium   The clamp-enable flop is on a VDD      While ``scan_mode`` is 1 the clamp     scan shift simulation
+                 chain, so shifted ones clamp the       enable is forced off and               through every chain,
+                 outputs of the VDD_SW chains.          ``sw_sleep_ack`` holds, and VDD_SW     ``+test=power``
+                                                        must be on.
+   R11  high     A reorder region of 110 x 91 um is too The region is sized from its macros    floorplan check on the
+                 narrow. The two hold pairs take 97 um, with halos and channels (about 130 x   placed design
+                 and the descriptor macro cannot stand  100 um), and the macro row sets the
+                 under an 84 um macro in 91 um.         core width.
+   R12  rejected ``in_ready`` was said to miss its 613  Port budgets count from the mean clock placed timing of the
+                 ps budget once 260 to 300 ps of clock  arrival at the port registers, so      ``in_ready`` and ingress
+                 insertion is counted.                  insertion does not take from them. The paths
+                                                        port flops are placed on balanced
+                                                        branches, within 30 ps of their mean.
+   R13  high     VDD_SW drop exceeds 2.4% on the macros The region covers nine bump sites, six signoff ir on VDD,
+                 alone. The five macros draw 20 mW, and of them VDD_SW, VSS is also fed around VDD_SW and VSS
+                 a 110 x 91 um region covers only about the region, and every bump is modelled
+                 three VDD_SW bumps, which scales the   as its pad on the straps.
+                 kit's reference case to 2.4% to 4.7%.
+   R14  rejected The locked cell count of 64,000 was    It is a ceiling. The size check allows signoff size
+                 read as a second plan against 48,000.  1.5 times it (96,000), and the limits
+                                                        file says so.
+   R15  medium   ``DIGEST_BANKS`` can be set to a value The size counts the ten macros, which  first synthesis report,
+                 that the plan cannot hold. N = 8 needs only N = 4 gives. The cells of one     signoff size
+                 a second row of macros, and N = 2      bank are recorded at first synthesis,
+                 fills every bank with inserts and      and a miss of 48,000 at N = 4 corrects
+                 loses rate.                            the planned size.
+   ==== ======== ====================================== ====================================== ========================
+
+2 Later review
+--------------
+
+A second review of the revised plan worked five more cases through it. All five
+were fixed in the plan, and the fixes are part of the Specification. The cases
+and their resolutions are listed below.
+
+.. table:: Later review
+
+   ==== ================== ====================================== ====================================== ========================
+   ID   Case               Failing case                           Resolution                             Covered by
+   ==== ================== ====================================== ====================================== ========================
+   C1   held data trimmed  A piece is held while a retransmission The release unit sends the whole       ``+test=review``, ``make
+        without compare    fills the gap before it. At release    granules of a piece that lie below the model``
+                           the bytes of the piece below the       expected offset and inside the compare
+                           expected offset are trimmed and never  window as compare-only beats, ahead of
+                           compared, so a corrupted held copy     the piece's new bytes, also for pieces
+                           passes, and a piece that is covered    that are covered completely.
+                           completely is not checked at all.
+   C2   a mismatch cutting A mismatch drops a flow while one of   The drop flag is sampled only at a     ``+test=review``, ``make
+        an egress segment  its long segments is already on        segment's first beat. A segment        model``
+                           egress. The drop flag, read on every   already started runs to ``out_last``,
+                           beat, discards the rest of that        and later segments and released pieces
+                           segment, which then never gets         of the flow are discarded.
+                           ``out_last``.
+   C3   the domain never   Power-up waits for power-good to be    Power-up starts on levels, with        ``+test=power``, ``make
+        restarting when    seen low and then high. After          ``sw_sleep_req`` low and the           model``
+        its rail stayed on ``rst_n`` alone, or after a request    synchronized ``sw_pwr_good`` high. The
+                           withdrawn before the rail was switched chip's power controller holds
+                           off, power-good never falls, so the    ``sw_sleep_req`` high from switching
+                           domain stays down and every early      the rail off until it is good again.
+                           segment is dropped.
+   C4   registered         With ``out_ready`` captured in a flop, ``out_ready`` and ``ev_ready`` control ``+test=review``,
+        out_ready breaking the output stage sees a low            the loading of their output flops      ``+test=random``, placed
+        the handshake      ``out_ready`` one clock late. It moves directly, within the 519 ps left after timing of ``out_ready``
+                           on from a beat that the sink did not   the 424 ps output delay.               and ``ev_ready``
+                           take, and the beat is lost.
+   C5   the classifier     The context holds only the head block, The context carries the low 18 bits of ``+test=rate`` (two-beat
+        unable to see the  so deciding in S2 whether a segment    the head offset, and the hold manager  in-order segments at
+        head offset        reaches the head needs a descriptor    returns the new head's offset with     full rate with a piece
+                           read that does not fit in the cycle.   every new head. The 65,536-byte hold   held far ahead), ``make
+                           In-order segments lose rate while a    window keeps the 18-bit serial compare model``
+                           piece is held.                         exact.
+   ==== ================== ====================================== ====================================== ========================
+
+3 Coverage
+----------
+
+The names with ``+test`` are runs of the testbench, which are described in the
+Verification document. The runs named floorplan check, placed timing, signoff
+ir and signoff size are stages of the implementation flow and of sign-off, and
+their results are given in the README's results table. A finding counts as
+closed only when its covering test or run has passed.

@@ -1,0 +1,20 @@
+// ======================================================================
+// clock_gate.sv -- integrated clock gate
+// ======================================================================
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  (* keep, dont_touch = "true" *)
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,75 @@
+// ======================================================================
+// digest_queue.sv -- digest request queue in stream order
+// ======================================================================
+
+module digest_queue #(
+  parameter int DEPTH      = 12,
+  parameter int WIDTH      = 68,
+  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_entry,
+
+  input  logic                  take_head,
+  input  logic                  take_second,
+  output logic [WIDTH-1:0]      head,
+  output logic [WIDTH-1:0]      second,
+  output logic [COUNT_BITS-1:0] count
+);
+
+  // Entry 0 is the head. Taking the second entry leaves the head in place
+  // and closes the gap behind it.
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic                        removed;
+  logic [COUNT_BITS-1:0]       place;
+
+  assign removed = take_head || take_second;
+  assign place   = count - COUNT_BITS'(removed);
+
+  for (genvar index = 0; index < DEPTH - 1; index++) begin : g_entry
+    logic load;
+    logic shift;
+
+    assign load  = push && place == COUNT_BITS'(index);
+    assign shift = take_head || (take_second && index >= 1);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry[index] <= push_entry;
+      end else if (shift) begin
+        entry[index] <= entry[index + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && place == COUNT_BITS'(DEPTH - 1)) begin
+      entry[DEPTH - 1] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+    end else begin
+      count <= place + COUNT_BITS'(push);
+    end
+  end
+
+  assign head   = entry[0];
+  assign second = entry[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && place == COUNT_BITS'(DEPTH)));
+      assert (!(take_head && count == '0));
+      assert (!(take_second && count < COUNT_BITS'(2)));
+      assert (!(take_head && take_second));
+    end
+  end
+
+endmodule
