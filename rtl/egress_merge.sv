@@ -1,0 +1,234 @@
+// ======================================================================
+// egress_merge.sv -- joins forward and release beats
+// ======================================================================
+
+module egress_merge (
+  input  logic         clk,
+  input  logic         rst,
+
+  // forward beats from the classifier
+  input  logic         fwd_valid,
+  input  logic [255:0] fwd_data,
+  input  logic [6:0]   fwd_flow,
+  input  logic [26:0]  fwd_granule,
+  input  logic [4:0]   fwd_first_lane,
+  input  logic [4:0]   fwd_last_lane,
+  input  logic         fwd_compare,
+  input  logic [31:0]  fwd_offset,
+  input  logic [15:0]  fwd_length,
+  input  logic         fwd_last,
+
+  // released beats, through the clamps
+  input  logic         rel_valid,
+  input  logic [255:0] rel_data,
+  input  logic [6:0]   rel_flow,
+  input  logic [26:0]  rel_granule,
+  input  logic [4:0]   rel_first_lane,
+  input  logic [4:0]   rel_last_lane,
+  input  logic         rel_compare,
+  input  logic [31:0]  rel_offset,
+  input  logic [15:0]  rel_length,
+  input  logic         rel_last,
+
+  // egress credits
+  input  logic         credit_take_fwd,
+  input  logic         credit_take_rel,
+  input  logic [1:0]   credit_return_fwd,
+  output logic         credit_ok,
+
+  // digest tap
+  output logic         tap_valid,
+  output logic [6:0]   tap_flow,
+  output logic [26:0]  tap_granule,
+  output logic [255:0] tap_data,
+  output logic [4:0]   tap_first_lane,
+  output logic [4:0]   tap_last_lane,
+  output logic         tap_compare,
+
+  // egress stream
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [255:0] out_data,
+  output logic [6:0]   out_flow,
+  output logic [31:0]  out_offset,
+  output logic [15:0]  out_length,
+  output logic         out_last,
+
+  // counter increments
+  output logic [7:0]   count_forwarded_beats,
+  output logic [7:0]   count_forwarded_segments,
+  output logic [7:0]   count_released_beats,
+  output logic [7:0]   count_release_compares
+);
+
+  // Egress slots promised ahead: a beat takes one when it enters the
+  // pipeline and gives it back when it reaches the output flops or is
+  // dropped on the way, so the egress buffer can never overflow.
+  localparam int CREDITS = 8;
+
+  // ====================================================================
+  // S4: merge
+  // ====================================================================
+
+  logic         s4_valid;
+  logic         s4_release;
+  logic [255:0] s4_data;
+  logic [6:0]   s4_flow;
+  logic [26:0]  s4_granule;
+  logic [4:0]   s4_first_lane;
+  logic [4:0]   s4_last_lane;
+  logic         s4_compare;
+  logic [31:0]  s4_offset;
+  logic [15:0]  s4_length;
+  logic         s4_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid   <= 1'b0;
+      s4_release <= 1'b0;
+    end
+    else begin
+      s4_valid   <= fwd_valid || rel_valid;
+      s4_release <= !fwd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fwd_valid) begin
+      s4_data       <= fwd_data;
+      s4_flow       <= fwd_flow;
+      s4_granule    <= fwd_granule;
+      s4_first_lane <= fwd_first_lane;
+      s4_last_lane  <= fwd_last_lane;
+      s4_compare    <= fwd_compare;
+      s4_offset     <= fwd_offset;
+      s4_length     <= fwd_length;
+      s4_last       <= fwd_last;
+    end
+    else if (rel_valid) begin
+      s4_data       <= rel_data;
+      s4_flow       <= rel_flow;
+      s4_granule    <= rel_granule;
+      s4_first_lane <= rel_first_lane;
+      s4_last_lane  <= rel_last_lane;
+      s4_compare    <= rel_compare;
+      s4_offset     <= rel_offset;
+      s4_length     <= rel_length;
+      s4_last       <= rel_last;
+    end
+  end
+
+  // Lanes outside the beat's bytes leave as zeros, on egress and on the tap
+  logic [31:0]  lane_mask;
+  logic [255:0] masked_data;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_mask[lane]             = 5'(lane) >= s4_first_lane && 5'(lane) <= s4_last_lane;
+      masked_data[8*lane +: 8]    = lane_mask[lane] ? s4_data[8*lane +: 8] : 8'd0;
+    end
+  end
+
+  assign count_forwarded_beats    = 8'(s4_valid && !s4_release && !s4_compare);
+  assign count_forwarded_segments = 8'(s4_valid && !s4_release && !s4_compare && s4_last);
+  assign count_released_beats     = 8'(s4_valid && s4_release && !s4_compare);
+  assign count_release_compares   = 8'(s4_valid && s4_release && s4_compare);
+
+  // ====================================================================
+  // S5: digest tap and transport to the east edge
+  // ====================================================================
+
+  logic         s5_valid;
+  logic         s5_compare;
+  logic [255:0] s5_data;
+  logic [6:0]   s5_flow;
+  logic [26:0]  s5_granule;
+  logic [4:0]   s5_first_lane;
+  logic [4:0]   s5_last_lane;
+  logic [31:0]  s5_offset;
+  logic [15:0]  s5_length;
+  logic         s5_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) s5_valid <= 1'b0;
+    else     s5_valid <= s4_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      s5_compare    <= s4_compare;
+      s5_data       <= masked_data;
+      s5_flow       <= s4_flow;
+      s5_granule    <= s4_granule;
+      s5_first_lane <= s4_first_lane;
+      s5_last_lane  <= s4_last_lane;
+      s5_offset     <= s4_offset;
+      s5_length     <= s4_length;
+      s5_last       <= s4_last;
+    end
+  end
+
+  assign tap_valid      = s5_valid;
+  assign tap_flow       = s5_flow;
+  assign tap_granule    = s5_granule;
+  assign tap_data       = s5_data;
+  assign tap_first_lane = s5_first_lane;
+  assign tap_last_lane  = s5_last_lane;
+  assign tap_compare    = s5_compare;
+
+  // ====================================================================
+  // S6: egress buffer and output flops
+  // ====================================================================
+
+  logic leave;
+
+  egress_buffer u_output (
+    .clk         (clk),
+    .rst         (rst),
+    .push_valid  (s5_valid && !s5_compare),
+    .push_data   (s5_data),
+    .push_flow   (s5_flow),
+    .push_offset (s5_offset),
+    .push_length (s5_length),
+    .push_last   (s5_last),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_flow    (out_flow),
+    .out_offset  (out_offset),
+    .out_length  (out_length),
+    .out_last    (out_last),
+    .leave       (leave)
+  );
+
+  // ====================================================================
+  // Credits
+  // ====================================================================
+
+  // credit_ok leaves room for one take in the cycle that it is seen
+  logic [3:0] credits;
+  logic [3:0] returned;
+
+  assign returned = 4'(credit_return_fwd) + 4'(s4_valid && s4_compare) + 4'(leave);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits   <= 4'(CREDITS);
+      credit_ok <= 1'b0;
+    end
+    else begin
+      credits   <= credits + returned - 4'(credit_take_fwd) - 4'(credit_take_rel);
+      credit_ok <= credits + returned >= 4'd2;
+    end
+  end
+
+  // ------------------------------------------------------------ checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fwd_valid && rel_valid));
+      assert (!(credit_take_fwd && credit_take_rel));
+      assert (credits <= 4'(CREDITS));
+    end
+  end
+
+endmodule
