@@ -13,12 +13,12 @@ all: final
 # ---------------------------------------------------------------- checks
 # CI's test: lock, design rules and the bench on the RTL, then mutants
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 12 --out $(BUILD)/signoff/test
 
 ci: test flow-ci early
 
 early:
-	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB)
+	signoff run $(CONFIG) --early $(CHECK_DB) --out $(BUILD)/signoff/early
 
 # ---------------------------------------------------------------- parts
 include model/model.mk

@@ -335,8 +335,10 @@ transfer while the logic behind it is in reset.
 A reset of one domain alone is handled as follows. While ``rst_n`` is low, or
 within 4 pclk cycles after it rises, every access to a core register completes
 at once with ``apb_pslverr`` = 1 and has no effect. While ``presetn`` is low no
-access is accepted, and an access whose setup phase starts within 2 pclk cycles
-after ``presetn`` rises completes at once with ``apb_pslverr`` = 1 and no effect.
+access completes. An access whose setup phase starts while ``presetn`` is low or
+within 2 pclk cycles after it rises waits with ``apb_pready`` low until the APB
+domain has left reset, at most 3 pclk cycles after ``presetn`` rises, and then
+completes with ``apb_pslverr`` = 1 and no effect.
 An access is never repeated or invented by either reset. The core registers
 keep their values through ``presetn`` alone, and FLOW_OFFSET keeps its value
 through ``rst_n`` alone.

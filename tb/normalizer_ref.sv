@@ -79,6 +79,7 @@ package normalizer_ref_pkg;
   } egress_t;
 
   typedef struct {
+    int        source;
     int        flow;
     bit [15:0] codes;
     bit [31:0] offset;
@@ -138,9 +139,12 @@ package normalizer_ref_pkg;
     longint    count    [READINGS][COUNTERS];
 
     egress_t   egress   [FLOWS][$];
-    event_t    events   [3][$];
+
+    // One queue for all sources; an array of three queues loses entries in Verilator 5.046
+    event_t    events   [$];
     longint    order;
     int        mismatches;
+    int        trace_flow = -1;
 
     function new();
       reset();
@@ -156,7 +160,7 @@ package normalizer_ref_pkg;
         held[f].delete();
         egress[f].delete();
       end
-      for (int s = 0; s < 3; s++) events[s].delete();
+      events.delete();
       free_blocks = BLOCKS;
       domain_on   = 1;
       order       = 0;
@@ -219,19 +223,21 @@ package normalizer_ref_pkg;
 
     function int events_pending(bit mandatory_only);
       int total = 0;
-      for (int s = 0; s < 3; s++)
-        foreach (events[s][i])
-          if (!mandatory_only || !events[s][i].optional) total++;
+      foreach (events[i])
+        if (!mandatory_only || !events[i].optional) total++;
       return total;
     endfunction
 
     function void push_event(int source, int flow, bit [15:0] codes, bit [31:0] offset, bit optional);
       event_t item;
+      item.source   = source;
       item.flow     = flow;
       item.codes    = codes;
       item.offset   = offset;
       item.optional = optional;
-      events[source].push_back(item);
+      events.push_back(item);
+      if (flow == trace_flow)
+        $display("model trace flow %0d: event codes 0x%04h offset 0x%08h expected", flow, codes, offset);
     endfunction
 
     // Matches an observed event against its source's queue. Order holds only within a
@@ -241,13 +247,16 @@ package normalizer_ref_pkg;
       int source;
       source = event_source(code);
       lost   = 0;
-      for (int i = 0; i < events[source].size(); i++) begin
-        if (events[source][i].flow == flow && events[source][i].codes[code] &&
-            events[source][i].offset == offset) begin
+      for (int i = 0; i < events.size(); i++) begin
+        if (events[i].source == source && events[i].flow == flow && events[i].codes[code] &&
+            events[i].offset == offset) begin
           for (int j = i; j >= 0; j--) begin
-            if (events[source][j].flow == flow) begin
-              if (j != i && !events[source][j].optional) lost++;
-              events[source].delete(j);
+            if (events[j].source == source && events[j].flow == flow) begin
+              if (j != i && !events[j].optional) lost++;
+              if (flow == trace_flow)
+                $display("model trace flow %0d: event codes 0x%04h offset 0x%08h taken", flow,
+                         events[j].codes, events[j].offset);
+              events.delete(j);
             end
           end
           return 1;
@@ -260,7 +269,7 @@ package normalizer_ref_pkg;
     function int flush_events();
       int lost;
       lost = events_pending(1);
-      for (int s = 0; s < 3; s++) events[s].delete();
+      events.delete();
       return lost;
     endfunction
 

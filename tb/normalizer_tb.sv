@@ -238,6 +238,7 @@ module normalizer_tb;
   bit [255:0] drive_data;
   longint     accepted_beats;
   longint     offered_cycles;
+  longint     segment_starts;
   longint     segments_sent;
   longint     class_count [5];
   int         last_flow;
@@ -274,6 +275,7 @@ module normalizer_tb;
   endfunction
 
   function automatic void start_segment(segment_t segment);
+    segment_starts++;
     drive_segment  = segment;
     drive_active   = 1;
     drive_beat     = 0;
@@ -727,6 +729,7 @@ module normalizer_tb;
   bit [31:0]   ev_prev_offset;
   bit          ev_ready_drive;
   int          ev_stall_left;
+  int          ev_force_low;
 
   function automatic void event_take();
     int lost;
@@ -750,11 +753,10 @@ module normalizer_tb;
     end
     if (!model.take_event(int'(ev_flow), int'(ev_code), ev_offset, lost)) begin
       fail($sformatf("unexpected event code %0d flow %0d offset 0x%08h", ev_code, ev_flow, ev_offset));
-      foreach (model.events[source][i])
-        if (model.events[source][i].flow == int'(ev_flow))
-          note($sformatf("  expected from this source: codes 0x%04h flow %0d offset 0x%08h",
-                         model.events[source][i].codes, model.events[source][i].flow,
-                         model.events[source][i].offset));
+      foreach (model.events[i])
+        if (model.events[i].source == source && model.events[i].flow == int'(ev_flow))
+          note($sformatf("  expected from this source: codes 0x%04h offset 0x%08h",
+                         model.events[i].codes, model.events[i].offset));
       return;
     end
     if (lost > 0) begin
@@ -787,7 +789,10 @@ module normalizer_tb;
     ev_prev_offset = ev_offset;
 
     // next ready
-    if (ev_stall_left > 0) begin
+    if (ev_force_low > 0) begin
+      ev_force_low--;
+      ev_ready_drive = 0;
+    end else if (ev_stall_left > 0) begin
       ev_stall_left--;
       ev_ready_drive = 0;
     end else if (chance(traffic.ev_stall_pct)) begin
@@ -880,6 +885,7 @@ module normalizer_tb;
 
   bit [31:0] flow_offset_value;
   longint    apb_accesses;
+  real       apb_done_time;
 
   function automatic bit is_core(bit [11:0] address);
     return address == A_FLOW_CMD || address == A_STATUS || address == A_BIST_CTRL ||
@@ -901,10 +907,6 @@ module normalizer_tb;
     waits   = 0;
     aborted = 0;
     if (!immediate) @(negedge pclk);
-    if (presetn !== 1'b1 && !immediate) begin
-      aborted = 1;
-      return;
-    end
     apb_psel    = 1;
     apb_penable = 0;
     apb_pwrite  = write;
@@ -915,11 +917,10 @@ module normalizer_tb;
     apb_penable = 1;
     forever begin
       #(PCLK_HALF_NS - SAMPLE_LEAD_NS);
-      if (presetn !== 1'b1) begin
-        aborted = 1;
-        break;
-      end
-      if (apb_pready === 1'b1) begin
+      if (apb_pready === 1'b1 && presetn !== 1'b1) begin
+        fail($sformatf("APB access to 0x%03h completes while presetn is low", address));
+      end else if (apb_pready === 1'b1) begin
+        apb_done_time = $realtime + SAMPLE_LEAD_NS;
         rdata = apb_prdata;
         error = apb_pslverr === 1'b1;
         if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr is unknown");
@@ -1069,6 +1070,7 @@ module normalizer_tb;
 
   task automatic check_counters(string where);
     bit [31:0] value;
+    check_status(model.domain_on, where);
     for (int i = 0; i < COUNTERS; i++) begin
       reg_read(A_COUNT + 12'(4 * i), value);
       if (!model.counter_matches(i, value))
@@ -1321,6 +1323,7 @@ module normalizer_tb;
     drive_data          = 0;
     accepted_beats      = 0;
     offered_cycles      = 0;
+    segment_starts      = 0;
     segments_sent       = 0;
     last_flow           = -1;
     egress_busy         = 0;
@@ -1336,6 +1339,7 @@ module normalizer_tb;
     ev_prev_ready       = 0;
     ev_ready_drive      = 1;
     ev_stall_left       = 0;
+    ev_force_low        = 0;
     events_seen         = 0;
     events_lost_total   = 0;
     rst_low_samples     = 0;
@@ -1357,6 +1361,7 @@ module normalizer_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("trace_flow=%d", trace_flow)) trace_flow = -1;
+    model.trace_flow = trace_flow;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (rng_state == 0) rng_state = 1;
     clk_high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
@@ -1374,6 +1379,10 @@ module normalizer_tb;
     section = "reset";
     settle_after_reset();
     ack_expect = 0;
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(A_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG");
+    reg_expect(A_STATUS, 32'h0000_0003, 32'h0000_003F, "STATUS after reset");
+    reg_expect(12'h0FC, 0, 32'hFFFF_FFFF, "unmapped address");
 
     case (test_name)
       "workload": test_workload();
@@ -1394,8 +1403,7 @@ module normalizer_tb;
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
     #(limit_us * 1000.0);
-    section = "watchdog";
-    fail($sformatf("run exceeded %0.0f us of simulated time", limit_us));
+    fail($sformatf("watchdog: run exceeded %0.0f us of simulated time", limit_us));
     finish_run();
   end
 

@@ -34,7 +34,12 @@
   task automatic wait_unscored_idle(int cycles);
     wait_sent();
     wait_cycles(cycles);
-    while (egress_busy) @(posedge clk);
+    for (int waited = 0; egress_busy && waited < 2000; waited++) @(posedge clk);
+    if (egress_busy) begin
+      fail($sformatf("egress segment flow %0d offset 0x%08h stops after beat %0d without out_last",
+                     egress_flow, egress_offset, egress_beat));
+      egress_close(0);
+    end
     wait_quiet();
   endtask
 
@@ -177,7 +182,7 @@
 
   task automatic test_random();
     events_may_drop = 1;
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       section = $sformatf("random phase %0d", phase);
       set_traffic_default();
       case (phase)
@@ -212,7 +217,7 @@
       traffic.block_limit   = range(80, 120);
       traffic.far_pct       = range(0, 4);
       traffic.misplace_pct  = range(0, 12);
-      run_traffic(3500);
+      run_traffic(6000);
       wait_quiet();
       check_counters(section);
       reopen_flows(0, 4);
@@ -419,6 +424,34 @@
     wait_quiet();
     check_counters("R3 reopened");
 
+    // event queue full: the oldest events wait, the rest are lost and counted
+    section = "event queue";
+    send(18, 0, 64);
+    wait_quiet();
+    send_bad(18, 0, 64, 40);
+    wait_quiet();
+    wait_cycles(150);
+    clear_counters();
+    watch_flow(18);
+    ev_force_low = 400;
+    for (int i = 0; i < 10; i++) send(18, 64 + 64 * i, 64);
+    wait_sent();
+    wait_cycles(400);
+    wait_unscored_idle(50);
+    if (seen_events.size() < 4 || seen_events.size() > 5)
+      fail($sformatf("event queue: %0d of 10 events kept, expected 4 (or 5 with the output register)",
+                     seen_events.size()));
+    foreach (seen_events[i])
+      if (seen_events[i].code != EV_DISCARD || seen_events[i].offset != 64 + 64 * i)
+        fail($sformatf("event queue: event %0d is code %0d offset 0x%08h, expected the oldest discards in order",
+                       i, seen_events[i].code, seen_events[i].offset));
+    expect_counter(CNT_EVENTS_LOST, 10 - seen_events.size(), section);
+    expect_counter(CNT_DISCARDED_BEATS, 20, section);
+    seen_events.delete();
+    clear_counters();
+    model.dropped[18] = 1;
+    restart_flow(18, 0);
+
     // case 4: out_ready low holds the egress beat
     section = "case 4";
     set_traffic_default();
@@ -438,9 +471,359 @@
   // model: sequences from the protocol model's counterexamples
   // ==========================================================================
 
+  task automatic expect_counter(int index, longint value, string what);
+    bit [31:0] reading;
+    reg_read(A_COUNT + 12'(4 * index), reading);
+    if (reading != value[31:0])
+      fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, index, reading, value));
+  endtask
+
+  // Seen egress segments of a watched flow must be exactly these, each with out_last
+  function automatic void expect_seen_segments(bit [31:0] offsets [$], int lengths [$], string what);
+    if (seen_segments.size() != offsets.size())
+      fail($sformatf("%s: %0d egress segments, expected %0d", what, seen_segments.size(), offsets.size()));
+    foreach (seen_segments[i]) begin
+      if (i >= offsets.size()) break;
+      if (seen_segments[i].offset != offsets[i] || seen_segments[i].length != lengths[i] ||
+          !seen_segments[i].complete)
+        fail($sformatf("%s: egress segment %0d is 0x%08h+%0d%s, expected 0x%08h+%0d", what, i,
+                       seen_segments[i].offset, seen_segments[i].length,
+                       seen_segments[i].complete ? "" : " without out_last", offsets[i], lengths[i]));
+    end
+  endfunction
+
+  // Waits for the first beat of a segment to be transferred on ingress
+  task automatic wait_accepted(longint count);
+    int waited;
+    waited = 0;
+    while (segments_sent < count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (segments_sent < count) fail("segment never accepted");
+  endtask
+
+  task automatic wait_egress_start(bit [31:0] offset);
+    int  waited;
+    bit  started;
+    waited  = 0;
+    started = 0;
+    while (!started && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      foreach (seen_segments[i]) if (seen_segments[i].offset == offset) started = 1;
+    end
+    if (!started) fail($sformatf("egress segment at 0x%08h never started", offset));
+  endtask
+
+  // A watched power fault; returns the piece count of its event 7
+  task automatic fault_event(output int lost, input string what);
+    lost = -1;
+    foreach (seen_events[i])
+      if (seen_events[i].code == EV_POWER_FAULT && seen_events[i].flow == 0) lost = seen_events[i].offset;
+    if (lost < 0) fail($sformatf("%s: no event 7", what));
+    else expect_seen_event(0, EV_POWER_FAULT, lost, what);
+  endtask
+
+  task automatic begin_watched(int flow);
+    wait_quiet();
+    clear_counters();
+    watch_flow(flow);
+  endtask
+
+  task automatic end_watched(int flow, string what);
+    expect_no_more_events(what);
+    power_events_logged = 0;
+    allow_truncate      = 0;
+    clear_counters();
+    restart_flow(flow, 32'h0010_0000);
+    send(flow, 32'h0010_0000, 64);
+    wait_quiet();
+  endtask
+
+  task automatic power_back();
+    sw_pwr_good = 1;
+    wait_domain(1);
+    if (sw_sleep_ack !== 1'b0) fail("sw_sleep_ack is 1 after power-up from a fault");
+    ack_expect = 0;
+  endtask
+
   task automatic test_model();
-    section = "model";
-    fail("no protocol-model counterexample sequences are written yet");
+    bit [31:0] offsets [$];
+    int        lengths [$];
+    int        lost;
+    bit        whole;
+    longint    count;
+
+    // bypass_update: hold answer against the bypass register
+    section = "model_bypass_update";
+    send(80, 32, 32);
+    send(80, 0, 32);
+    wait_quiet();
+
+    // head_offset: a prepended piece sets the head offset
+    section = "model_head_offset";
+    send(81, 64, 32);
+    send(81, 32, 32);
+    send(81, 0, 32);
+    wait_quiet();
+
+    // queue_reserve: write-back queue full with a hold answer
+    section = "model_queue_reserve";
+    send(82, 0, 32);
+    send(82, 32, 64);
+    send(82, 96, 32);
+    send(82, 160, 32);
+    send(82, 128, 32);
+    send(83, 0, 32);
+    send(83, 32, 32);
+    wait_quiet();
+
+    // release_done: a compare behind a release waits for the released beat
+    section = "model_release_done";
+    send(85, 0, 64);
+    wait_quiet();
+    send(84, 32, 32);
+    wait_sent();
+    wait_cycles(20);
+    send(84, 0, 32);
+    send(85, 32, 32);
+    wait_quiet();
+
+    // release_start and skid_wait: release behind the gap fill, a beat accepted after the request
+    section = "model_release_start";
+    send(86, 32, 32);
+    send(87, 32, 32);
+    wait_sent();
+    wait_cycles(20);
+    send(86, 0, 32);
+    send(87, 0, 32);
+    send(87, 64, 32);
+    wait_quiet();
+
+    // covered_piece: the held copy mismatches the forwarded copy
+    section = "model_covered_piece";
+    send_bad(88, 32, 32, 32 + range(0, 31));
+    wait_sent();
+    wait_cycles(20);
+    send(88, 0, 64);
+    wait_quiet();
+    wait_cycles(150);
+    send(88, 64, 32);
+    wait_quiet();
+    if (!model.dropped[88]) fail("covered piece: the model did not drop the flow");
+    check_counters(section);
+    restart_flow(88, 0);
+
+    // list_valid: a new list after an unrequested power loss
+    section = "model_list_valid";
+    reopen_flows(1, 0);
+    send(89, 32, 32);
+    wait_sent();
+    wait_cycles(20);
+    ack_expect  = 2;
+    sw_pwr_good = 0;
+    void'(model.lose_pieces(1));
+    wait_domain(0);
+    power_back();
+    send(89, 64, 32);
+    wait_sent();
+    wait_cycles(20);
+    send(89, 0, 64);
+    wait_quiet();
+    check_counters(section);
+
+    // restart_rail_on: restart after rst_n alone and after a withdrawn request
+    section = "model_restart_rail_on";
+    pulse_rst_n(RESET_NS);
+    settle_after_reset();
+    send(90, 32, 32);
+    wait_sent();
+    wait_cycles(20);
+    send(90, 0, 32);
+    wait_quiet();
+    power_down();
+    wait_cycles(20);
+    power_up();
+    wait_domain(1);
+    send(90, 96, 32);
+    wait_sent();
+    wait_cycles(20);
+    send(90, 64, 32);
+    wait_quiet();
+    check_counters(section);
+
+    // drop_writeback: a drop set during a same-flow write-back stays set
+    section = "model_drop_writeback";
+    send(91, 0, 32);
+    wait_quiet();
+    begin_watched(91);
+    send_bad(91, 0, 32, range(0, 31));
+    send(91, 32, 64);
+    wait_sent();
+    wait_cycles(150);
+    send(91, 96, 32);
+    send(91, 128, 32);
+    wait_unscored_idle(150);
+    whole = seen_segments.size() == 1;
+    offsets = '{32};
+    lengths = '{64};
+    if (whole) expect_seen_segments(offsets, lengths, section);
+    else if (seen_segments.size() != 0) fail("drop_writeback: unexpected egress");
+    expect_seen_event(91, EV_MISMATCH, 0, section);
+    if (!whole) expect_seen_event(91, EV_DISCARD, 32, section);
+    expect_seen_event(91, EV_DISCARD, 96, section);
+    expect_seen_event(91, EV_DISCARD, 128, section);
+    expect_counter(CNT_MISMATCHES, 1, section);
+    expect_counter(CNT_DISCARDED_BEATS, whole ? 2 : 4, section);
+    reg_expect(A_DROP + 4 * (91 / 32), 32'(1) << (91 % 32), 32'(1) << (91 % 32), "DROP after drop_writeback");
+    end_watched(91, section);
+
+    // started_segment: a drop inside a started egress segment
+    section = "model_started_segment";
+    send(92, 0, 32);
+    wait_quiet();
+    begin_watched(92);
+    traffic.out_ready_pct = 40;
+    send_bad(92, 0, 32, range(0, 31));
+    send(92, 32, 64);
+    wait_sent();
+    wait_cycles(150);
+    send(92, 96, 32);
+    wait_unscored_idle(150);
+    traffic.out_ready_pct = 100;
+    whole = seen_segments.size() == 1;
+    offsets = '{32};
+    lengths = '{64};
+    if (whole) expect_seen_segments(offsets, lengths, section);
+    else if (seen_segments.size() != 0) fail("started_segment: unexpected egress");
+    expect_seen_event(92, EV_MISMATCH, 0, section);
+    if (!whole) expect_seen_event(92, EV_DISCARD, 32, section);
+    expect_seen_event(92, EV_DISCARD, 96, section);
+    end_watched(92, section);
+
+    // abort_offset: power loss before the first release read
+    section = "model_abort_offset";
+    reopen_flows(1, 0);
+    begin_watched(93);
+    power_events_logged = 1;
+    send(93, 32, 32);
+    wait_sent();
+    wait_cycles(20);
+    count = segments_sent;
+    send(93, 0, 32);
+    wait_accepted(count + 1);
+    ack_expect  = 2;
+    sw_pwr_good = 0;
+    wait_cycles(60);
+    send(93, 0, 32);
+    send(93, 32, 32);
+    wait_unscored_idle(100);
+    offsets = '{0, 32};
+    lengths = '{32, 32};
+    expect_seen_segments(offsets, lengths, section);
+    fault_event(lost, section);
+    if (lost > 1) fail($sformatf("%s: event 7 reports %0d pieces", section, lost));
+    expect_counter(CNT_PIECES_LOST, lost, section);
+    expect_counter(CNT_POWER_FAULTS, 1, section);
+    expect_counter(CNT_RELEASED_BEATS, 0, section);
+    expect_counter(CNT_COMPARED, 1, section);
+    power_back();
+    end_watched(93, section);
+
+    // hold_abort: power loss with a hold answer outstanding
+    section = "model_hold_abort";
+    begin_watched(94);
+    power_events_logged = 1;
+    send(94, 0, 32);
+    count = segments_sent;
+    send(94, 64, 32);
+    wait_accepted(count + 1);
+    ack_expect  = 2;
+    sw_pwr_good = 0;
+    send(94, 32, 32);
+    wait_unscored_idle(100);
+    offsets = '{0, 32};
+    lengths = '{32, 32};
+    expect_seen_segments(offsets, lengths, section);
+    fault_event(lost, section);
+    if (lost != 0) fail($sformatf("%s: event 7 reports %0d pieces", section, lost));
+    begin
+      bit found;
+      found = 0;
+      foreach (seen_events[i])
+        if (!found && seen_events[i].flow == 94 && seen_events[i].offset == 64 &&
+            seen_events[i].code >= EV_NO_BLOCK && seen_events[i].code <= EV_DOMAIN_OFF) begin
+          found = 1;
+          seen_events.delete(i);
+        end
+      if (!found) fail($sformatf("%s: no drop event for the early segment", section));
+    end
+    expect_counter(CNT_EARLY_DROPPED, 1, section);
+    expect_counter(CNT_HELD, 0, section);
+    power_back();
+    end_watched(94, section);
+
+    // release_beats: power loss in the middle of a released piece, at a range of moments
+    for (int delay = 0; delay < 8; delay++) begin
+      int flow;
+      int kind;
+      flow    = 100 + delay;
+      section = $sformatf("model_release_beats %0d", delay);
+      begin_watched(flow);
+      power_events_logged = 1;
+      allow_truncate      = 1;
+      send(flow, 32, 64);
+      wait_sent();
+      wait_cycles(20);
+      send(flow, 0, 32);
+      wait_egress_start(0);
+      wait_cycles(delay);
+      ack_expect  = 2;
+      sw_pwr_good = 0;
+      wait_cycles(60);
+      send(flow, 64, 32);
+      wait_unscored_idle(100);
+      kind = seen_segments.size() < 2 ? 0 : seen_segments[1].length == 64 ? 2 : 1;
+      case (kind)
+        0: begin
+          offsets = '{0};
+          lengths = '{32};
+        end
+        1: begin
+          offsets = '{0, 32, 64};
+          lengths = '{32, 32, 32};
+        end
+        default: begin
+          offsets = '{0, 32};
+          lengths = '{32, 64};
+        end
+      endcase
+      expect_seen_segments(offsets, lengths, section);
+      case (kind)
+        0:       note("the piece left nothing");
+        1:       note("the piece left its first beat");
+        default: note("the piece left whole");
+      endcase
+      fault_event(lost, section);
+      if (lost > 1) fail($sformatf("%s: event 7 reports %0d pieces", section, lost));
+      if (kind == 0) begin
+        bit found;
+        found = 0;
+        foreach (seen_events[i])
+          if (!found && seen_events[i].flow == flow && seen_events[i].offset == 64 &&
+              seen_events[i].code >= EV_NO_BLOCK && seen_events[i].code <= EV_DOMAIN_OFF) begin
+            found = 1;
+            seen_events.delete(i);
+          end
+        if (!found) fail($sformatf("%s: no drop event for the early segment at 64", section));
+      end
+      expect_counter(CNT_RELEASED_BEATS, kind, section);
+      expect_counter(CNT_PIECES_LOST, lost, section);
+      power_back();
+      end_watched(flow, section);
+    end
+    check_counters("model cases");
   endtask
 
   // ==========================================================================
@@ -460,6 +843,18 @@
                      what, error, waits));
   endtask
 
+  // An access caught by presetn ends with pslverr in the cycle after the APB domain has
+  // left reset, which is at most 3 pclk cycles after presetn rises
+  task automatic expect_presetn_refusal(real rise_time, bit error, bit aborted, string what);
+    if (aborted)
+      fail($sformatf("%s: access never completed", what));
+    else if (!error)
+      fail($sformatf("%s: access completed without pslverr", what));
+    else if (apb_done_time > rise_time + 4.0 * 2.0 * PCLK_HALF_NS + 0.5)
+      fail($sformatf("%s: access completed %0.1f ns after presetn rose, limit 4 pclk edges", what,
+                     apb_done_time - rise_time));
+  endtask
+
   task automatic random_reset_traffic();
     set_traffic_default();
     traffic.flow_lo       = 0;
@@ -475,6 +870,7 @@
     int        waits;
     bit        aborted;
     real       fall_time;
+    real       rise_time;
 
     // rst_n alone during traffic
     section = "R9 rst_n in traffic";
@@ -510,25 +906,24 @@
     presetn           = 0;
     flow_offset_value = 0;
     fall_time         = $realtime;
-    @(negedge pclk);
-    apb_psel    = 1;
-    apb_pwrite  = 0;
-    apb_paddr   = A_STATUS;
-    @(negedge pclk);
-    apb_penable = 1;
-    repeat (2) begin
-      #(PCLK_HALF_NS - SAMPLE_LEAD_NS);
-      if (apb_pready === 1'b1) fail("an APB access completes while presetn is low");
-      @(negedge pclk);
-    end
-    apb_psel    = 0;
-    apb_penable = 0;
-    if ($realtime < fall_time + RESET_NS) #(fall_time + RESET_NS - $realtime);
+    #(15.0);
+    fork
+      apb_transfer(1, A_FLOW_OFFSET, 32'h0000_4440, value, error, waits, aborted);
+      begin
+        #(fall_time + RESET_NS + real'(range(0, 9000)) / 1000.0 - $realtime);
+        presetn   = 1;
+        rise_time = $realtime;
+      end
+    join
+    expect_presetn_refusal(rise_time, error, aborted, "access set up while presetn is low");
+    repeat (4) @(negedge pclk);
+    reg_expect(A_FLOW_OFFSET, 0, 32'hFFFF_FFFF, "FLOW_OFFSET after presetn");
+    wait_cycles(range(50, 200));
     #(real'(range(0, 9000)) / 1000.0);
-    presetn = 1;
-    apb_transfer(1, A_FLOW_OFFSET, 32'h0000_4440, value, error, waits, aborted, 1);
-    if (aborted || !error || waits > 3)
-      fail($sformatf("access in the first pclk cycle after presetn: pslverr %0b, %0d wait states", error, waits));
+    pulse_presetn(RESET_NS + real'(range(0, 3000)) / 1000.0);
+    rise_time = $realtime;
+    apb_transfer(1, A_FLOW_OFFSET, 32'h0000_5550, value, error, waits, aborted, 1);
+    expect_presetn_refusal(rise_time, error, aborted, "access in the first pclk cycle after presetn");
     repeat (4) @(negedge pclk);
     reg_expect(A_FLOW_OFFSET, 0, 32'hFFFF_FFFF, "FLOW_OFFSET after presetn");
     reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after presetn");
@@ -674,11 +1069,9 @@
           flow_offset_value = 0;
           #(RESET_NS + real'(range(0, 3000)) / 1000.0);
           presetn = 1;
-          apb_transfer(1, A_FLOW_OFFSET, 32'h0000_7740, value, error, waits, aborted, 1);
-          if (aborted || !error || waits > 3)
-            fail($sformatf("cycle %0d: access in the first pclk cycle after presetn: pslverr %0b", k, error));
         end
       join
+      if (aborted) fail($sformatf("cycle %0d: counter clear across presetn did not complete", k));
       repeat (4) @(negedge pclk);
       reg_expect(A_FLOW_OFFSET, 0, 32'hFFFF_FFFF, "FLOW_OFFSET after presetn");
       reg_read(A_COUNT + 4 * CNT_FORWARDED_SEGS, value);
@@ -724,6 +1117,16 @@
     traffic.no_release = 1;
   endtask
 
+  // Traffic goes on with no hold and no release, once every release under way has ended
+  task automatic calm_down();
+    longint started;
+    calm_traffic();
+    generator_on = 1;
+    started      = segment_starts;
+    while (segment_starts == started) @(posedge clk);
+    wait_cycles(250);
+  endtask
+
   task automatic test_power();
     bit [31:0] value;
 
@@ -734,9 +1137,7 @@
     traffic.flow_hi   = 63;
     traffic.w_corrupt = 2;
     run_traffic(1200);
-    calm_traffic();
-    generator_on = 1;
-    wait_cycles(20);
+    calm_down();
     power_down();
     check_status(0, "after sleep ack");
     traffic.w_early    = 20;
@@ -769,9 +1170,7 @@
       traffic.flow_lo = 0;
       traffic.flow_hi = 31;
       run_traffic(300);
-      calm_traffic();
-      generator_on = 1;
-      wait_cycles(10);
+      calm_down();
       power_down();
       sw_pwr_good = 0;
       wait_cycles(30);
@@ -949,6 +1348,7 @@
     fill_gaps(122, 2);
     sw_sleep_req = 1;
     ack_expect   = 0;
+    model.push_event(SRC_POWER, 0, 16'(1) << EV_POWER_DOWN, 0, 1);
     wait_cycles(300);
     read_status(value);
     if (value[ST_SLEEP_ACK] !== 1'b0) fail("STATUS shows the sleep ack while scan_mode is 1");

@@ -1,0 +1,185 @@
+.. ======================================================================
+.. verification.rst -- testbench and test plan of the normalizer
+.. ======================================================================
+
+Fragment Normalizer Verification
+================================
+
+1 Testbench
+-----------
+
+The top-level testbench ``tb/normalizer_tb.sv`` instantiates the block once as
+``dut`` and drives every port from the interface specification alone. It was
+written from that specification without reference to the RTL. A
+transaction-level reference model (``tb/normalizer_ref.sv``) serves as the
+scoreboard, and the test sequences are in ``tb/normalizer_tests.svh``.
+
+The ingress driver presents segments either from a queue filled by a directed
+test or from a random generator that reads the model's flow state. Every
+segment is handed to the model when its first beat is transferred, which is the
+order in which the block classifies segments. The model then predicts the
+egress segments of each flow, the events of each source and the counters.
+Payload bytes are a fixed function of flow and offset, so every copy of a byte
+is equal unless a test corrupts one on purpose. Ingress lanes outside a segment
+carry random values.
+
+Inputs are driven at the falling edge of ``clk`` and outputs are sampled 50 ps
+before the rising edge. The core clock takes its period from ``+period_ns``
+and ``pclk`` runs at 10 ns with an unrelated phase. All random choices come
+from a private generator seeded by ``+seed``, so a run repeats exactly.
+
+2 Checks
+--------
+
+The following checks are made in every cycle in which the specification
+defines the output.
+
+.. table:: Checks per cycle
+
+   ================== ========================================================
+   Interface          Check
+   ================== ========================================================
+   ingress            no beat transferred while ``rst_n`` is low, ``in_ready``
+                      high within 208 cycles of the release of ``rst_n``
+   egress             ``out_valid`` 0 in reset, valid and payload held while
+                      ``out_ready`` is low, sideband constant in a segment,
+                      ``out_last`` on the last beat only, data equal to the
+                      flow's bytes, lanes outside the forwarded bytes 0
+   egress order       segments of a flow in model order, forwarded segments
+                      of all flows in ingress order, a release between the
+                      segment that starts it and the next forwarded segment
+   latency            in the rate run, an in-order beat transferred at edge n
+                      leaves by edge n + 7 (on ``out_*`` after edge n + 6)
+   events             ``ev_valid`` 0 in reset, event held while ``ev_ready``
+                      is low, code, flow and offset as predicted per source
+   APB                pclk registers with no wait state, core registers
+                      within 12 pclk cycles, unmapped addresses with
+                      ``apb_pslverr`` at once and read data 0
+   power and test     ``sw_sleep_ack`` as expected in each phase,
+                      ``scan_out`` 0
+   ================== ========================================================
+
+At every quiet point the 14 counters and the four DROP registers are read and
+compared with the model, and STATUS is compared with the expected state.
+
+Events are matched per source (digest, classifier, power), because only events
+of one cycle have a defined order between sources. An event missing from the
+stream is counted as lost, and the count must equal counter 11.
+
+3 Runs
+------
+
+The bench has nine runs, listed below. Each prints a summary line and ends
+with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. table:: Runs
+
+   ======================= ==================================================
+   Run                     Contents
+   ======================= ==================================================
+   ``+test=workload``      5,000 clocks of full-rate out-of-order traffic
+                           with overlaps over 128 flows, egress and events
+                           always ready; prints the power window
+   ``+test=rate``          in-order and overlapping segments of 2 to 46 beats
+                           over 48 flows with the latency bound, then case 5
+                           (two-beat segments with a piece held 60,000 bytes
+                           ahead, then a new head close by) and R5 (two-beat
+                           early segments of 16 flows)
+   ``+test=random``        three phases of all classes, corrupted
+                           retransmissions, egress and event backpressure,
+                           flow commands at offsets near the wrap (seeds 1
+                           and 2)
+   ``+test=review``        R1, R2, R3 with case 2, R4, R8, case 1, case 4,
+                           digest forwarding, offset wrap, hold window
+                           boundary, placement and no-free-block drops
+   ``+test=model``         sequences from the protocol model's
+                           counterexamples
+   ``+test=resets``        R9: each reset alone in traffic and during a core
+                           access, accesses in the first cycle after each
+                           reset, 40 ns resets alone and together, ``rst_n``
+                           released in each pclk cycle of a FLOW_CMD and
+                           ``presetn`` asserted in each cycle of a counter
+                           clear
+   ``+test=power``         a power cycle in traffic, R6, R7 (request held
+                           while power-good returns, withdrawn requests,
+                           unrequested fall idle and during a release),
+                           R10, case 3
+   ``+test=bist``          register map, counter clear, memory BIST on all
+                           ten macros, traffic after the sweep
+   ======================= ==================================================
+
+The design review findings map to the runs as follows.
+
+.. table:: Review findings
+
+   ========= ==================================================================
+   Finding   Covered by
+   ========= ==================================================================
+   R1, R2    review: held piece, gap fill and a segment behind it, with the
+             egress order checked
+   R3        review: a bad retransmission followed at once by 46 beats
+   R4        review: segments S1, S4, S3, S2 of one flow
+   R5        rate: figure ``early_two_beat_beats_per_100_clocks``
+   R6        power: five power cycles with an idle flow's stale head
+   R7        power: request and power-good in each order, faults
+   R8        review: two one-beat segments on consecutive clocks
+   R9        resets
+   R10       power: holds and releases with ``scan_mode`` 1, acknowledge held
+   case 1    review: compare-only beats of a released piece, a covered piece,
+             and a corrupted one
+   case 2    review: the segment behind a mismatch, with egress backpressure
+   case 3    power: restart after ``rst_n`` alone and after withdrawn requests
+   case 4    review: ``out_ready`` held low for 200 cycles in traffic
+   case 5    rate: figure ``held_far_two_beat_beats_per_100_clocks``
+   ========= ==================================================================
+
+4 Outcomes left open
+--------------------
+
+Where the interface specification allows more than one outcome, the bench
+accepts each of them and checks nothing more. These cases are listed below.
+
+.. table:: Accepted alternatives
+
+   ======================================= ====================================
+   Case                                    Accepted
+   ======================================= ====================================
+   counter 0                               forward-path beats, or with released
+                                           beats
+   counter 2                               every beat of an overlapping
+                                           segment, beats with a byte below E,
+                                           or beats wholly below E
+   counter 5 for released pieces           trimmed bytes counted or not
+   several failing early-drop rules        the code of any failing rule
+   segment right behind a mismatch         forwarded whole or discarded whole
+   piece cut by a power fault              counted as lost or as sent
+   event 6 with no piece held              sent or not
+   core access overlapping a reset         pslverr 0 or 1, no effect after
+                                           the reset
+   ======================================= ====================================
+
+The random generator avoids the cases whose outcome depends on timing inside
+the block. It sends nothing to a flow for 96 beats and 160 cycles after a
+corrupted retransmission, corrupts only data lying wholly below E, keeps the
+hold store below 120 blocks, and sends no early segment and no gap fill while
+a power transition is in progress. It never retransmits the granule that lies
+exactly 32 granules below an unaligned E, whose place in the compare window
+depends on whether a partly forwarded granule counts.
+
+The following rules are not checked: the loss of a counter increment in the
+cycle of an APB clear, the order of events of different sources in different
+cycles, and the moment at which a flow command takes effect against segments
+of its flow in flight.
+
+5 Running
+---------
+
+The sign-off tool builds the bench with Verilator and runs every entry of
+``design.json`` from the project root.
+
+::
+
+   signoff run signoff/normalizer.toml --only design,bench
+
+A run can be traced per flow with ``+trace_flow=N``, which prints every
+segment, egress segment and event of that flow.
