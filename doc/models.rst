@@ -151,7 +151,9 @@ D1   The release request is made at the last beat of the segment that reaches  t
      the head, not at its first beat.                                          pass before S1 to S4 can empty
 D2   The release done answer, and with it the context write and in_ready, is   model_release_done.txt
      given only after the last released beat has passed the merge.
-D3   Released beats leave as one-beat egress segments, each with out_last.     model_release_beats.txt
+D3   A released piece leaves egress only once all its beats have passed the    model_release_beats.txt
+     clamps. A piece cut by a power fault is discarded whole, and the
+     expected offset stays after the last whole piece.
 D4   On an unrequested power loss the sequencer answers every outstanding      model_hold_abort.txt
      hold request as dropped.
 D5   On an unrequested power loss the released flow takes the later of its     model_abort_offset.txt
@@ -169,6 +171,13 @@ D10  A flow command waits until no segment, beat, hold or release of the flow  a
 D11  The digest engine decides whether a compare-only beat is inside the       the window is known only there
      window, so the release unit marks every already-forwarded granule.
 ===  ========================================================================  ==============================
+
+The message model settles D3 in a different way from the RTL. It sends every
+released beat as a one-beat egress segment, while the RTL holds each released
+piece in the egress buffer until the piece is whole. Both keep the property that
+the model checks (no egress segment is left without ``out_last``), but the
+RTL's form was not model-checked. Its test is the directed case
+``model_release_beats`` of the testbench.
 
 5 Results
 =========

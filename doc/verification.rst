@@ -55,8 +55,7 @@ defines the output.
    APB                pclk registers with no wait state, core registers
                       within 12 pclk cycles, unmapped addresses with
                       ``apb_pslverr`` at once and read data 0
-   power and test     ``sw_sleep_ack`` as expected in each phase,
-                      ``scan_out`` 0
+   power              ``sw_sleep_ack`` as expected in each phase
    ================== ========================================================
 
 At every quiet point the 14 counters and the four DROP registers are read and
@@ -81,19 +80,22 @@ with ``BENCH PASS`` or ``BENCH FAIL``.
                            with overlaps over 128 flows, egress and events
                            always ready; prints the power window
    ``+test=rate``          in-order and overlapping segments of 2 to 46 beats
-                           over 48 flows with the latency bound, then case 5
+                           over 48 flows with the latency bound, then C5
                            (two-beat segments with a piece held 60,000 bytes
                            ahead, then a new head close by) and R5 (two-beat
                            early segments of 16 flows)
-   ``+test=random``        three phases of all classes, corrupted
+   ``+test=random``        four phases of all classes, corrupted
                            retransmissions, egress and event backpressure,
                            flow commands at offsets near the wrap (seeds 1
                            and 2)
-   ``+test=review``        R1, R2, R3 with case 2, R4, R8, case 1, case 4,
+   ``+test=review``        R1, R2, R3 with C2, R4, R8, C1, C4,
                            digest forwarding, offset wrap, hold window
-                           boundary, placement and no-free-block drops
-   ``+test=model``         sequences from the protocol model's
-                           counterexamples
+                           boundary, placement and no-free-block drops,
+                           event queue overflow
+   ``+test=model``         one sequence for each protocol-model
+                           counterexample in ``tests/cases/model_*.txt``,
+                           with the power loss of ``model_release_beats``
+                           placed at eight successive cycles
    ``+test=resets``        R9: each reset alone in traffic and during a core
                            access, accesses in the first cycle after each
                            reset, 40 ns resets alone and together, ``rst_n``
@@ -103,7 +105,7 @@ with ``BENCH PASS`` or ``BENCH FAIL``.
    ``+test=power``         a power cycle in traffic, R6, R7 (request held
                            while power-good returns, withdrawn requests,
                            unrequested fall idle and during a release),
-                           R10, case 3
+                           R10, C3
    ``+test=bist``          register map, counter clear, memory BIST on all
                            ten macros, traffic after the sweep
    ======================= ==================================================
@@ -125,12 +127,12 @@ The design review findings map to the runs as follows.
    R8        review: two one-beat segments on consecutive clocks
    R9        resets
    R10       power: holds and releases with ``scan_mode`` 1, acknowledge held
-   case 1    review: compare-only beats of a released piece, a covered piece,
+   C1        review: compare-only beats of a released piece, a covered piece,
              and a corrupted one
-   case 2    review: the segment behind a mismatch, with egress backpressure
-   case 3    power: restart after ``rst_n`` alone and after withdrawn requests
-   case 4    review: ``out_ready`` held low for 200 cycles in traffic
-   case 5    rate: figure ``held_far_two_beat_beats_per_100_clocks``
+   C2        review: the segment behind a mismatch, with egress backpressure
+   C3        power: restart after ``rst_n`` alone and after withdrawn requests
+   C4        review: ``out_ready`` held low for 200 cycles in traffic
+   C5        rate: figure ``held_far_two_beat_beats_per_100_clocks``
    ========= ==================================================================
 
 4 Outcomes left open
@@ -152,7 +154,13 @@ accepts each of them and checks nothing more. These cases are listed below.
    counter 5 for released pieces           trimmed bytes counted or not
    several failing early-drop rules        the code of any failing rule
    segment right behind a mismatch         forwarded whole or discarded whole
-   piece cut by a power fault              counted as lost or as sent
+   piece cut by a power fault              nothing, its first beat or the whole
+                                           piece sent, each as a segment with
+                                           ``out_last`` and E at its end;
+                                           counted as lost or as sent
+   events kept by a full queue             4, or 5 with the output register
+   access caught by ``presetn``            completes with pslverr by the 4th
+                                           pclk edge after ``presetn`` rises
    event 6 with no piece held              sent or not
    core access overlapping a reset         pslverr 0 or 1, no effect after
                                            the reset

@@ -7,11 +7,13 @@ module egress_buffer (
   input  logic         rst,
 
   input  logic         push_valid,
+  input  logic         push_release,
   input  logic [255:0] push_data,
   input  logic [6:0]   push_flow,
   input  logic [31:0]  push_offset,
   input  logic [15:0]  push_length,
   input  logic         push_last,
+  input  logic         discard,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -21,12 +23,15 @@ module egress_buffer (
   output logic [15:0]  out_length,
   output logic         out_last,
 
-  output logic         leave
+  output logic         leave,
+  output logic         leave_release,
+  output logic [2:0]   dropped
 );
 
   localparam int DEPTH = 8;
 
   typedef struct packed {
+    logic         release_beat;
     logic [255:0] data;
     logic [6:0]   flow;
     logic [31:0]  offset;
@@ -36,45 +41,71 @@ module egress_buffer (
 
   beat_t [DEPTH-1:0] entry;
   logic  [3:0]       write_pointer;
+  logic  [3:0]       commit_pointer;
   logic  [3:0]       read_pointer;
   beat_t             arriving;
   beat_t             next_out;
   logic              stored;
   logic              load;
 
-  assign arriving = '{data: push_data, flow: push_flow, offset: push_offset, length: push_length, last: push_last};
-  assign stored   = write_pointer != read_pointer;
+  // A released piece is let out only once its last beat is in, so that a
+  // power fault that cuts the release path never leaves an egress segment
+  // without out_last. Forward beats commit as they arrive.
+  logic push_commit;
+  logic held_open;
+  logic cut;
 
-  // out_ready is used straight from the pin: it only selects whether the
+  assign push_commit = push_valid && (!push_release || push_last);
+  assign held_open   = write_pointer != commit_pointer;
+  assign cut         = discard && held_open && !push_commit;
+
+  assign arriving = '{release_beat: push_release, data: push_data, flow: push_flow, offset: push_offset,
+                      length: push_length, last: push_last};
+  assign stored   = commit_pointer != read_pointer;
+
+  // out_ready is used straight from the pin. It only selects whether the
   // output flops load, within the budget left after the output delay.
   assign load     = !out_valid || out_ready;
   assign next_out = stored ? entry[read_pointer[2:0]] : arriving;
-  assign leave    = load && (stored || push_valid);
 
   // ------------------------------------------------------------ entries
   logic bypass;
+  logic store;
 
-  assign bypass = load && !stored;
+  assign bypass = load && !stored && !held_open && push_commit;
+  assign store  = push_valid && !bypass && !cut;
 
   always_ff @(posedge clk) begin
-    if (push_valid && !bypass) entry[write_pointer[2:0]] <= arriving;
+    if (store) entry[write_pointer[2:0]] <= arriving;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      read_pointer   <= '0;
     end
     else begin
-      if (push_valid && !bypass) write_pointer <= write_pointer + 4'd1;
-      if (load && stored)        read_pointer  <= read_pointer + 4'd1;
+      if (cut)
+        write_pointer <= commit_pointer;
+      else if (store)
+        write_pointer <= write_pointer + 4'd1;
+      if (store && push_commit)
+        commit_pointer <= write_pointer + 4'd1;
+      if (load && stored)
+        read_pointer <= read_pointer + 4'd1;
     end
   end
 
+  assign dropped = cut ? 3'(write_pointer - commit_pointer) + 3'(push_valid) : 3'd0;
+
   // ------------------------------------------------------------ output
+  assign leave         = load && (stored || bypass);
+  assign leave_release = leave && next_out.release_beat;
+
   always_ff @(posedge clk) begin
     if (rst)       out_valid <= 1'b0;
-    else if (load) out_valid <= stored || push_valid;
+    else if (load) out_valid <= stored || bypass;
   end
 
   always_ff @(posedge clk) begin
@@ -90,7 +121,8 @@ module egress_buffer (
   // ------------------------------------------------------------ checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push_valid && !bypass && write_pointer - read_pointer == 4'(DEPTH)));
+      assert (!(store && write_pointer - read_pointer == 4'(DEPTH)));
+      assert (!(push_valid && !push_release && held_open));
     end
   end
 

@@ -8,6 +8,7 @@ module egress_merge (
 
   // forward beats from the classifier
   input  logic         fwd_valid,
+  input  logic         fwd_present,
   input  logic [255:0] fwd_data,
   input  logic [6:0]   fwd_flow,
   input  logic [26:0]  fwd_granule,
@@ -30,10 +31,13 @@ module egress_merge (
   input  logic [15:0]  rel_length,
   input  logic         rel_last,
 
+  // clamp state of the switched domain, synchronized
+  input  logic         sw_clamp_sync,
+
   // egress credits
   input  logic         credit_take_fwd,
   input  logic         credit_take_rel,
-  input  logic [1:0]   credit_return_fwd,
+  input  logic [2:0]   credit_return_fwd,
   output logic         credit_ok,
 
   // digest tap
@@ -61,7 +65,7 @@ module egress_merge (
   output logic [7:0]   count_release_compares
 );
 
-  // Egress slots promised ahead: a beat takes one when it enters the
+  // Egress slots are promised ahead. A beat takes one when it enters the
   // pipeline and gives it back when it reaches the output flops or is
   // dropped on the way, so the egress buffer can never overflow.
   localparam int CREDITS = 8;
@@ -82,6 +86,9 @@ module egress_merge (
   logic [15:0]  s4_length;
   logic         s4_last;
 
+  // The data select is the early fwd_present, because release beats come
+  // only while the classifier's S3 is empty. fwd_valid settles late in the
+  // cycle and reaches just the valid flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid   <= 1'b0;
@@ -89,12 +96,12 @@ module egress_merge (
     end
     else begin
       s4_valid   <= fwd_valid || rel_valid;
-      s4_release <= !fwd_valid;
+      s4_release <= !fwd_present;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fwd_valid) begin
+    if (fwd_present) begin
       s4_data       <= fwd_data;
       s4_flow       <= fwd_flow;
       s4_granule    <= fwd_granule;
@@ -131,7 +138,6 @@ module egress_merge (
 
   assign count_forwarded_beats    = 8'(s4_valid && !s4_release && !s4_compare);
   assign count_forwarded_segments = 8'(s4_valid && !s4_release && !s4_compare && s4_last);
-  assign count_released_beats     = 8'(s4_valid && s4_release && !s4_compare);
   assign count_release_compares   = 8'(s4_valid && s4_release && s4_compare);
 
   // ====================================================================
@@ -139,6 +145,7 @@ module egress_merge (
   // ====================================================================
 
   logic         s5_valid;
+  logic         s5_release;
   logic         s5_compare;
   logic [255:0] s5_data;
   logic [6:0]   s5_flow;
@@ -156,6 +163,7 @@ module egress_merge (
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
+      s5_release    <= s4_release;
       s5_compare    <= s4_compare;
       s5_data       <= masked_data;
       s5_flow       <= s4_flow;
@@ -180,54 +188,62 @@ module egress_merge (
   // S6: egress buffer and output flops
   // ====================================================================
 
-  logic leave;
+  logic       leave;
+  logic       leave_release;
+  logic [2:0] dropped;
 
   egress_buffer u_output (
-    .clk         (clk),
-    .rst         (rst),
-    .push_valid  (s5_valid && !s5_compare),
-    .push_data   (s5_data),
-    .push_flow   (s5_flow),
-    .push_offset (s5_offset),
-    .push_length (s5_length),
-    .push_last   (s5_last),
-    .out_valid   (out_valid),
-    .out_ready   (out_ready),
-    .out_data    (out_data),
-    .out_flow    (out_flow),
-    .out_offset  (out_offset),
-    .out_length  (out_length),
-    .out_last    (out_last),
-    .leave       (leave)
+    .clk           (clk),
+    .rst           (rst),
+    .push_valid    (s5_valid && !s5_compare),
+    .push_release  (s5_release),
+    .push_data     (s5_data),
+    .push_flow     (s5_flow),
+    .push_offset   (s5_offset),
+    .push_length   (s5_length),
+    .push_last     (s5_last),
+    .discard       (sw_clamp_sync),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_flow      (out_flow),
+    .out_offset    (out_offset),
+    .out_length    (out_length),
+    .out_last      (out_last),
+    .leave         (leave),
+    .leave_release (leave_release),
+    .dropped       (dropped)
   );
+
+  assign count_released_beats = 8'(leave_release);
 
   // ====================================================================
   // Credits
   // ====================================================================
 
   // credit_ok leaves room for one take in the cycle that it is seen
-  logic [3:0] credits;
-  logic [3:0] returned;
+  logic [4:0] credits;
+  logic [4:0] returned;
 
-  assign returned = 4'(credit_return_fwd) + 4'(s4_valid && s4_compare) + 4'(leave);
+  assign returned = 5'(credit_return_fwd) + 5'(s4_valid && s4_compare) + 5'(leave) + 5'(dropped);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credits   <= 4'(CREDITS);
+      credits   <= 5'(CREDITS);
       credit_ok <= 1'b0;
     end
     else begin
-      credits   <= credits + returned - 4'(credit_take_fwd) - 4'(credit_take_rel);
-      credit_ok <= credits + returned >= 4'd2;
+      credits   <= credits + returned - 5'(credit_take_fwd) - 5'(credit_take_rel);
+      credit_ok <= credits + returned >= 5'd2;
     end
   end
 
   // ------------------------------------------------------------ checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(fwd_valid && rel_valid));
+      assert (!(fwd_present && rel_valid));
       assert (!(credit_take_fwd && credit_take_rel));
-      assert (credits <= 4'(CREDITS));
+      assert (credits <= 5'(CREDITS));
     end
   end
 

@@ -41,7 +41,7 @@ module ingress_buffer (
   localparam int DEPTH = 8;
 
   // ------------------------------------------------------------ capture
-  // No enable here: in_valid has a single load in its first cycle.
+  // Captured with no enable, so in_valid has a single load in its first cycle
   logic         capture_valid;
   logic         capture_ready;
   logic         capture_tag;
@@ -74,12 +74,19 @@ module ingress_buffer (
 
   logic accept;
   logic expect_first;
+  logic open_tag;
 
   assign accept = capture_valid & capture_ready;
 
   always_ff @(posedge clk) begin
-    if (rst)         expect_first <= 1'b1;
-    else if (accept) expect_first <= capture_last;
+    if (rst) begin
+      expect_first <= 1'b1;
+      open_tag     <= 1'b0;
+    end
+    else if (accept) begin
+      expect_first <= capture_last;
+      if (expect_first) open_tag <= capture_tag;
+    end
   end
 
   // ------------------------------------------------------------ entries
@@ -167,9 +174,14 @@ module ingress_buffer (
   logic       room;
   logic       command_allow;
 
+
   assign occupancy     = write_pointer - retire_pointer;
   assign room          = occupancy + 4'(accept) + 4'(in_ready) <= 4'(DEPTH - 1);
-  assign segment_open  = accept ? !capture_last : !expect_first;
+  // Only a segment that began before the fence keeps in_ready open
+  logic segment_tag;
+
+  assign segment_tag   = accept && expect_first ? capture_tag : open_tag;
+  assign segment_open  = (accept ? !capture_last : !expect_first) && !segment_tag;
   assign command_allow = !command_pending || (fence && segment_open);
 
   // A flow command lowers in_ready once. Beats let in after that only

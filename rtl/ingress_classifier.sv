@@ -17,6 +17,7 @@ module ingress_classifier (
 
   // forward beats to the merge
   output logic         fwd_valid,
+  output logic         fwd_present,
   output logic [255:0] fwd_data,
   output logic [6:0]   fwd_flow,
   output logic [26:0]  fwd_granule,
@@ -29,7 +30,7 @@ module ingress_classifier (
 
   // egress credits and digest back-pressure
   output logic         credit_take,
-  output logic [1:0]   credit_return,
+  output logic [2:0]   credit_return,
   input  logic         credit_ok,
   input  logic         digest_busy,
   input  logic         drop_valid,
@@ -78,10 +79,11 @@ module ingress_classifier (
   input  logic         release_new_list_valid,
   input  logic [6:0]   release_new_head,
   input  logic [17:0]  release_new_head_offset,
+  input  logic         release_progress,
 
   // power control
   input  logic         sw_hold_stop,
-  input  logic         sw_clamp,
+  input  logic         sw_clamp_sync,
   input  logic         sw_list_clear,
   output logic         core_hold_idle,
 
@@ -128,8 +130,10 @@ module ingress_classifier (
   localparam logic [3:0] EVENT_DISCARDED  = 4'd8;
 
   // A flow command waits this long after the pipeline is empty, so that
-  // every compare already sent to the digest engine has reported.
-  localparam int DIGEST_DRAIN = 32;
+  // every compare already sent to the digest engine has reported. The
+  // figure covers S4 and S5, a full bank queue of 12 requests at two port
+  // cycles each and the compare itself, with margin.
+  localparam int DIGEST_DRAIN = 48;
 
   localparam logic [31:0] HOLD_WINDOW = 32'h0001_0000;
 
@@ -206,7 +210,6 @@ module ingress_classifier (
   );
 
   logic       digest_busy_q;
-  logic       answer_waiting;
   logic [2:0] queue_count;
   logic       s1_valid;
   logic       s1_first;
@@ -222,8 +225,7 @@ module ingress_classifier (
   // take the second push port.
   logic first_room;
 
-  assign first_room = 3'(queue_count) + 3'(s1_valid && s1_first) + 3'(s2_valid && s2_first) <= 3'd2
-                      && !answer_waiting;
+  assign first_room = 3'(queue_count) + 3'(s1_valid && s1_first) + 3'(s2_valid && s2_first) <= 3'd2;
 
   assign issue = state == RUN
                  && head_valid
@@ -232,7 +234,9 @@ module ingress_classifier (
                  && !(command_pending && head_first && head_fenced)
                  && (!head_first || first_room);
 
-  assign credit_take = issue && !rewind;
+  // Credits are taken at issue and given back a cycle later for beats
+  // squashed or dropped on the way, which keeps rewind off the credit path.
+  assign credit_take = issue;
 
   // ====================================================================
   // Context macro port
@@ -251,8 +255,8 @@ module ingress_classifier (
   logic [63:0] ram_rdata;
   logic [6:0]  command_flow_q;
 
-  // A read for the issued first beat, or for a flow command, takes the port;
-  // the write-back queue drains in every other cycle.
+  // A read for the issued first beat or for a flow command takes the port.
+  // The write-back queue drains in every other cycle.
   assign read_context  = (issue && head_first) || state == COMMAND_READ;
   assign drain_context = queue_drain_valid && !read_context && state != SWEEP && state != BIST;
 
@@ -387,7 +391,7 @@ module ingress_classifier (
 
   // Segment sizes, computed here to keep them off the classification loop
   logic [31:0] s1_end;
-  logic [31:0] s1_end_less_one;
+  logic [4:0]  s1_last_lane;
   logic [26:0] s1_end_ceiling;
   logic [5:0]  s1_beats;
   logic [3:0]  s1_blocks;
@@ -395,7 +399,7 @@ module ingress_classifier (
   logic        s1_use_bypass;
 
   assign s1_end          = s1_offset + 32'(s1_length);
-  assign s1_end_less_one = s1_end - 32'd1;
+  assign s1_last_lane    = s1_end[4:0] - 5'd1;
   assign s1_end_ceiling  = s1_end[31:5] + 27'(|s1_end[4:0]);
   assign s1_beats        = 6'((17'(s1_offset[4:0]) + 17'(s1_length) + 17'd31) >> 5);
   assign s1_blocks       = 4'((7'(s1_beats) + 7'd3) >> 2);
@@ -428,7 +432,7 @@ module ingress_classifier (
     s2_offset      <= s1_offset;
     s2_end         <= s1_end;
     s2_end_ceiling <= s1_end_ceiling;
-    s2_last_lane   <= s1_end_less_one[4:0];
+    s2_last_lane   <= s1_last_lane;
     s2_blocks      <= s1_blocks;
     s2_slot        <= s1_slot;
     s2_use_bypass  <= s1_use_bypass;
@@ -442,7 +446,7 @@ module ingress_classifier (
 
   // -------------------------------------------------- classification loop
   // Bypass select, serial compare, class and next expected offset form the
-  // block's longest loop; everything else here hangs off it.
+  // block's longest loop. Everything else here hangs off it.
   logic [63:0] context_word;
   logic [31:0] expected;
   logic [6:0]  context_head;
@@ -685,6 +689,7 @@ module ingress_classifier (
   assign fill_update = s3_pass && s3_first && segment_forward;
 
   assign fwd_valid      = s3_send;
+  assign fwd_present    = s3_valid;
   assign fwd_data       = s3_data;
   assign fwd_flow       = s3_flow;
   assign fwd_granule    = s3_granule;
@@ -701,7 +706,7 @@ module ingress_classifier (
   logic hold_go;
   logic early_drop;
 
-  assign domain_closed = sw_hold_stop || sw_clamp;
+  assign domain_closed = sw_hold_stop || sw_clamp_sync;
   assign hold_go_now   = segment_window_ok && !domain_closed;
   assign hold_go       = s3_first ? hold_go_now : segment_hold_go;
   assign early_drop    = s3_early_start && !hold_go_now;
@@ -729,10 +734,14 @@ module ingress_classifier (
   assign hold_head_offset = segment_head_offset;
 
   // -------------------------------------------------- credits
-  logic [1:0] squashed;
+  logic [2:0] squashed;
 
-  assign squashed      = rewind ? 2'(s1_valid) + 2'(replay) : 2'd0;
-  assign credit_return = squashed + 2'(s3_valid && !s3_send);
+  assign squashed = rewind ? 3'(s1_valid) + 3'(replay) + 3'(issue) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) credit_return <= '0;
+    else     credit_return <= squashed + 3'(s3_valid && !s3_send);
+  end
 
   // ====================================================================
   // Hold answers
@@ -753,10 +762,9 @@ module ingress_classifier (
   logic command_apply;
 
   assign answer_apply   = answer_q_valid && room_b && !release_apply && !command_apply;
-  assign answer_waiting = answer_q_valid;
 
   always_ff @(posedge clk) begin
-    if (rst || sw_clamp) answer_q_valid <= 1'b0;
+    if (rst || sw_clamp_sync) answer_q_valid <= 1'b0;
     else if (answer_valid) answer_q_valid <= 1'b1;
     else if (answer_apply) answer_q_valid <= 1'b0;
   end
@@ -788,7 +796,7 @@ module ingress_classifier (
 
   // Holds in flight, oldest at entry 0
   always_ff @(posedge clk) begin
-    if (rst || sw_clamp || sweep_clear) begin
+    if (rst || sw_clamp_sync || sweep_clear) begin
       pending_valid <= '0;
     end
     else begin
@@ -905,9 +913,10 @@ module ingress_classifier (
             end
           end
 
+          // A power fault ends the release. The context then takes the
+          // offset after the last piece that left whole.
           RELEASE_WAIT: begin
-            if (sw_clamp)          state <= RUN;
-            else if (release_done) state <= RELEASE_APPLY;
+            if (sw_clamp_sync || release_done) state <= RELEASE_APPLY;
           end
 
           RELEASE_APPLY: begin
@@ -924,7 +933,7 @@ module ingress_classifier (
           end
 
           COMMAND_CAPTURE: begin
-            if (list_valid[command_flow_q] && !sw_clamp) begin
+            if (list_valid[command_flow_q] && !sw_clamp_sync) begin
               start_pulse <= 1'b1;
               start_free  <= 1'b1;
               state       <= COMMAND_FREE;
@@ -935,7 +944,7 @@ module ingress_classifier (
           end
 
           COMMAND_FREE: begin
-            if (release_done || sw_clamp) state <= COMMAND_WRITE;
+            if (release_done || sw_clamp_sync) state <= COMMAND_WRITE;
           end
 
           COMMAND_WRITE: begin
@@ -993,12 +1002,24 @@ module ingress_classifier (
   assign release_drop     = drop_vector[request_flow];
 
   always_ff @(posedge clk) begin
-    if (state == RELEASE_WAIT && release_done) begin
+    if (state == RELEASE_DRAIN) begin
+      result_expected   <= bypass_word[31:0];
+      result_fill       <= fill_read;
+      result_list_valid <= 1'b0;
+    end
+    else if (state == RELEASE_WAIT && sw_clamp_sync) begin
+      result_list_valid <= 1'b0;
+    end
+    else if (state == RELEASE_WAIT && release_done) begin
       result_expected    <= release_new_expected;
       result_fill        <= release_new_fill;
       result_list_valid  <= release_new_list_valid;
       result_head        <= release_new_head;
       result_head_offset <= release_new_head_offset;
+    end
+    else if (state == RELEASE_WAIT && release_progress) begin
+      result_expected <= release_new_expected;
+      result_fill     <= release_new_fill;
     end
   end
 
@@ -1051,7 +1072,6 @@ module ingress_classifier (
       if (answer_apply && answer_q_held) list_valid[answer_q_flow] <= 1'b1;
       if (release_apply)                 list_valid[request_flow]  <= result_list_valid;
       if (command_apply)                 list_valid[command_flow_q] <= 1'b0;
-      if (state == RELEASE_WAIT && sw_clamp) list_valid[request_flow] <= 1'b0;
     end
   end
 
@@ -1065,8 +1085,8 @@ module ingress_classifier (
     end
   end
 
-  // One read port and one write port; the release and command paths use
-  // them only while the pipeline is empty.
+  // The fill counts have one read and one write port. The release and
+  // command paths use them only while the pipeline is empty.
   logic       fill_write;
   logic [6:0] fill_write_flow;
   logic [5:0] fill_write_value;

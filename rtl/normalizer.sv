@@ -77,6 +77,7 @@ module normalizer #(
 
   // forward beats
   logic         fwd_valid;
+  logic         fwd_present;
   logic [255:0] fwd_data;
   logic [6:0]   fwd_flow;
   logic [26:0]  fwd_granule;
@@ -89,7 +90,7 @@ module normalizer #(
 
   // credits and digest
   logic         credit_take_fwd;
-  logic [1:0]   credit_return_fwd;
+  logic [2:0]   credit_return_fwd;
   logic         credit_ok;
   logic         digest_busy;
   logic         drop_valid;
@@ -137,6 +138,7 @@ module normalizer #(
   // power control
   logic         sw_hold_stop;
   logic         sw_clamp;
+  logic         sw_clamp_sync;
   logic         sw_list_clear;
   logic         sw_rst;
   logic         sw_clk_en;
@@ -221,6 +223,7 @@ module normalizer #(
     .in_length               (in_length),
     .in_last                 (in_last),
     .fwd_valid               (fwd_valid),
+    .fwd_present             (fwd_present),
     .fwd_data                (fwd_data),
     .fwd_flow                (fwd_flow),
     .fwd_granule             (fwd_granule),
@@ -274,8 +277,9 @@ module normalizer #(
     .release_new_list_valid  (release_new_list_valid),
     .release_new_head        (release_new_head),
     .release_new_head_offset (release_new_head_offset),
+    .release_progress        (rel_valid && rel_last && !rel_compare),
     .sw_hold_stop            (sw_hold_stop),
-    .sw_clamp                (sw_clamp),
+    .sw_clamp_sync           (sw_clamp_sync),
     .sw_list_clear           (sw_list_clear),
     .core_hold_idle          (core_hold_idle),
     .cmd_valid               (cmd_valid),
@@ -313,6 +317,7 @@ module normalizer #(
     .clk                      (clk),
     .rst                      (rst),
     .fwd_valid                (fwd_valid),
+    .fwd_present              (fwd_present),
     .fwd_data                 (fwd_data),
     .fwd_flow                 (fwd_flow),
     .fwd_granule              (fwd_granule),
@@ -332,6 +337,7 @@ module normalizer #(
     .rel_offset               (rel_offset),
     .rel_length               (rel_length),
     .rel_last                 (rel_last),
+    .sw_clamp_sync            (sw_clamp_sync),
     .credit_take_fwd          (credit_take_fwd),
     .credit_take_rel          (credit_take_rel),
     .credit_return_fwd        (credit_return_fwd),
@@ -551,6 +557,7 @@ module normalizer #(
     .sw_sleep_ack   (sw_sleep_ack),
     .sw_hold_stop   (sw_hold_stop),
     .sw_clamp       (sw_clamp),
+    .sw_clamp_sync  (sw_clamp_sync),
     .sw_list_clear  (sw_list_clear),
     .sw_rst         (sw_rst),
     .sw_clk_en      (sw_clk_en),

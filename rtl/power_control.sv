@@ -13,6 +13,7 @@ module power_control (
 
   output logic        sw_hold_stop,
   output logic        sw_clamp,
+  output logic        sw_clamp_sync,
   output logic        sw_list_clear,
   output logic        sw_rst,
   output logic        sw_clk_en,
@@ -85,6 +86,13 @@ module power_control (
   logic clamp_enable;
 
   assign clamp_enable = (clamp_enable_q | ~sw_pwr_good) & ~scan_mode;
+
+  // The core's flops take the clamp state from the synchronized power-good
+  // instead, because the raw one is asynchronous to clk. It follows the clamp
+  // cells two or three cycles late, while the clamped outputs already read 0.
+  logic clamp_state;
+
+  assign clamp_state = (clamp_enable_q | ~pwr_good_sync) & ~scan_mode;
 
   // ------------------------------------------------------------ occupancy
   logic [8:0] occupancy_sum;
@@ -225,6 +233,7 @@ module power_control (
   assign sw_sleep_ack  = sleep_ack_q;
   assign sw_hold_stop  = hold_stop_q;
   assign sw_clamp      = clamp_enable;
+  assign sw_clamp_sync = clamp_state;
   assign sw_list_clear = list_clear_q;
   assign sw_rst        = sw_rst_q;
   assign sw_clk_en     = clk_en_q;

@@ -91,7 +91,7 @@ module release_unit (
 
   logic [31:0] start_diff;
   logic [31:0] end_diff;
-  logic [31:0] end_less_one;
+  logic [6:0]  end_less_one;
   logic [26:0] expected_ceiling;
   logic [26:0] end_ceiling;
   logic [26:0] below_wide;
@@ -103,7 +103,7 @@ module release_unit (
 
   assign start_diff       = expected - piece_offset;
   assign end_diff         = piece_end - expected;
-  assign end_less_one     = piece_end - 32'd1;
+  assign end_less_one     = piece_end[6:0] - 7'd1;
   assign expected_ceiling = expected[31:5] + 27'(|expected[4:0]);
   assign end_ceiling      = piece_end[31:5] + 27'(|piece_end[4:0]);
   assign below_wide       = expected[31:5] - piece_offset[31:5];
@@ -334,10 +334,14 @@ module release_unit (
     end
   end
 
+  // The expected offset and fill count are shown as they stand. After a
+  // power fault the classifier keeps those of the last piece that left
+  // whole, which it takes in the cycle of that piece's last beat.
+  assign release_new_expected = expected;
+  assign release_new_fill     = fill;
+
   always_ff @(posedge clk) begin
     if (state == DONE) begin
-      release_new_expected    <= expected;
-      release_new_fill        <= fill;
       release_new_list_valid  <= list_left;
       release_new_head        <= current;
       release_new_head_offset <= piece_offset[17:0];

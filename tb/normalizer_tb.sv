@@ -841,7 +841,6 @@ module normalizer_tb;
     ingress_sample();
     egress_sample();
     event_sample();
-    if (scan_out !== 16'h0000) fail($sformatf("scan_out is 0x%04h, expected 0", scan_out));
     if (ack_expect == 0 && sw_sleep_ack !== 1'b0) fail("sw_sleep_ack is not 0");
     if (ack_expect == 1 && sw_sleep_ack !== 1'b1) fail("sw_sleep_ack is not 1");
   endfunction

@@ -93,7 +93,7 @@
   endtask
 
   // ==========================================================================
-  // rate: in-order and overlapping rate, latency bound, R5 and case 5
+  // rate: in-order and overlapping rate, latency bound, R5 and C5
   // ==========================================================================
 
   task automatic test_rate();
@@ -123,8 +123,8 @@
     if (latency_queue.size() != 0) fail($sformatf("%0d in-order beats never left", latency_queue.size()));
     check_counters("rate");
 
-    // case 5: two-beat segments keep the rate while a piece is held far ahead
-    section = "case 5";
+    // C5: two-beat segments keep the rate while a piece is held far ahead
+    section = "C5";
     send(50, 60000, 64);
     wait_sent();
     wait_cycles(20);
@@ -155,8 +155,8 @@
     latency_check = 0;
     send_up_to(50, model.expected[50] + 1200, 2);
     wait_quiet();
-    if (model.held[50].size() != 1) fail("case 5: the piece held far ahead should still be held");
-    check_counters("case 5");
+    if (model.held[50].size() != 1) fail("C5: the piece held far ahead should still be held");
+    check_counters("C5");
     restart_flow(50, 0);
 
     // R5: two-beat early segments of interleaved flows at full rate
@@ -229,7 +229,7 @@
   endtask
 
   // ==========================================================================
-  // review: R1 to R5, R8 and cases 1, 2 and 4 of the design review
+  // review: R1 to R5, R8 and C1, C2 and C4 of the design review
   // ==========================================================================
 
   task automatic test_review();
@@ -286,8 +286,8 @@
     wait_quiet();
     check_counters("R1 R2 R4 R8");
 
-    // case 1: held data overlapping forwarded data is compared
-    section = "case 1";
+    // C1: held data overlapping forwarded data is compared
+    section = "C1";
     send(12, 256, 256);
     wait_sent();
     wait_cycles(20);
@@ -298,7 +298,7 @@
     wait_cycles(20);
     send(12, 512, 288);
     wait_quiet();
-    check_counters("case 1 matching");
+    check_counters("C1 matching");
     send_bad(12, 900, 100, 970);
     wait_sent();
     wait_cycles(20);
@@ -307,8 +307,8 @@
     wait_cycles(150);
     send(12, 1100, 64);
     wait_quiet();
-    if (!model.dropped[12]) fail("case 1: model did not drop flow 12");
-    check_counters("case 1 mismatch");
+    if (!model.dropped[12]) fail("C1: model did not drop flow 12");
+    check_counters("C1 mismatch");
     restart_flow(12, 4096);
 
     // digest forwarding between insert and compare, and partial granules
@@ -373,8 +373,8 @@
     wait_quiet();
     check_counters("no free block");
 
-    // R3 and case 2: mismatch with a segment of the flow right behind it
-    section = "R3 case 2";
+    // R3 and C2: mismatch with a segment of the flow right behind it
+    section = "R3 C2";
     send(8, 0, 1472);
     send(8, 1472, 576);
     wait_quiet();
@@ -452,8 +452,8 @@
     model.dropped[18] = 1;
     restart_flow(18, 0);
 
-    // case 4: out_ready low holds the egress beat
-    section = "case 4";
+    // C4: out_ready low holds the egress beat
+    section = "C4";
     set_traffic_default();
     traffic.flow_lo       = 20;
     traffic.flow_hi       = 23;
@@ -464,7 +464,7 @@
     wait_cycles(400);
     generator_on = 0;
     wait_quiet();
-    check_counters("case 4");
+    check_counters("C4");
   endtask
 
   // ==========================================================================
@@ -1094,7 +1094,7 @@
   endtask
 
   // ==========================================================================
-  // power: VDD_SW cycles, R6, R7, R10 and case 3
+  // power: VDD_SW cycles, R6, R7, R10 and C3
   // ==========================================================================
 
   // Holds a piece on each of a few flows, with nothing released
@@ -1207,7 +1207,7 @@
     fill_gaps(40, 4);
     check_counters(section);
 
-    // R7 and case 3: request withdrawn after the ack, rail never off
+    // R7 and C3: request withdrawn after the ack, rail never off
     section = "R7 withdrawn after ack";
     hold_pieces(44, 2, 64);
     power_down();
@@ -1218,8 +1218,8 @@
     fill_gaps(44, 2);
     check_counters(section);
 
-    // case 3: request withdrawn before the ack
-    section = "case 3 withdrawn early";
+    // C3: request withdrawn before the ack
+    section = "C3 withdrawn early";
     ack_expect   = 2;
     sw_sleep_req = 1;
     wait_cycles(3);
@@ -1276,8 +1276,9 @@
       if (!started) fail("the release of flow 121 never started");
     end
     wait_cycles(range(4, 40));
-    ack_expect  = 2;
-    sw_pwr_good = 0;
+    ack_expect      = 2;
+    sw_pwr_good     = 0;
+    model.domain_on = 0;
     wait_cycles(100);
     send_up_to(30, model.expected[30] + 512, 8);
     wait_sent(3000);
@@ -1357,8 +1358,8 @@
     scan_mode  = 0;
     ack_expect = 2;
 
-    // case 3: the domain restarts after rst_n alone
-    section = "case 3 rst_n";
+    // C3: the domain restarts after rst_n alone
+    section = "C3 rst_n";
     wait_cycles(10);
     pulse_rst_n(RESET_NS);
     settle_after_reset();
@@ -1367,8 +1368,8 @@
     fill_gaps(60, 4);
     check_counters(section);
 
-    // case 3: rst_n while the rail is off, power-up only once the levels allow it
-    section = "case 3 rst_n while off";
+    // C3: rst_n while the rail is off, power-up only once the levels allow it
+    section = "C3 rst_n while off";
     hold_pieces(64, 2, 64);
     power_down();
     sw_pwr_good = 0;
