@@ -1,0 +1,93 @@
+# ==============================================================================
+# flow.mk: make targets for synthesis, floorplan and layout
+# ==============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_CPUS    ?= 0-7
+FLOW_THREADS ?= 8
+FLOW_PYTHON  ?= python3
+
+# RTL file list from design.json, unless given on the command line
+FLOW_RTL ?= $(shell cd $(FLOW_ROOT) && $(FLOW_PYTHON) -c 'import json; print(" ".join("$(FLOW_ROOT)/" + f for f in json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has
+# no scan twin, so every flop must come out of synthesis as DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_RESULTS = $(FLOW_WORK)/results/asap7/normalizer/base
+ORFS_REPORTS = $(FLOW_WORK)/reports/asap7/normalizer/base
+ORFS_LOGS    = $(FLOW_WORK)/logs/asap7/normalizer/base
+
+ORFS = cd $(FLOW_ROOT) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) \
+	VERILOG_FILES="$(FLOW_RTL)" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+OPENROAD_RUN = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# ------------------------------------------------------------------ stages
+.PHONY: synth floorplan place cts route final flow-clean
+synth floorplan place cts route:
+	$(ORFS) $@
+
+final:
+	$(ORFS) finish
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# ------------------------------------------------------------------ checks
+# The flow's own settings, as ORFS resolves them, for the floorplan check.
+FLOW_SETTING = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+SDC_MODES    = func func_swoff shift mbist
+CHECK_DB    ?= $(ORFS_RESULTS)/3_3_place_gp.odb
+FLOW_PLACED_ODB = $(ORFS_RESULTS)/3_3_place_gp.odb
+
+.PHONY: flow-checks flow-check-floorplan flow-check-slvt $(addprefix flow-check-,$(SDC_MODES))
+flow-checks: $(addprefix flow-check-,$(SDC_MODES)) flow-check-floorplan
+
+$(addprefix flow-check-,$(SDC_MODES)): flow-check-%:
+	@cd $(FLOW_ROOT) && CHECK_DB=$(CHECK_DB) CHECK_MODE=$* $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_design.tcl \
+		> $(FLOW_WORK)/check_design_$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(FLOW_WORK)/check_design_$*.log; \
+	grep -q '^check_design: 0 failed' $(FLOW_WORK)/check_design_$*.log && [ $$status -eq 0 ] || \
+		{ echo "flow-check-$*: see $(FLOW_WORK)/check_design_$*.log"; exit 1; }
+
+flow-check-floorplan:
+	@cd $(FLOW_ROOT) && CHECK_DB=$(CHECK_DB) \
+	FLOW_MAX_ROUTING_LAYER=$(call FLOW_SETTING,MAX_ROUTING_LAYER) \
+	FLOW_MIN_ROUTING_LAYER=$(call FLOW_SETTING,MIN_ROUTING_LAYER) \
+	$(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+		> $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(FLOW_WORK)/check_floorplan.log; \
+	grep -q '^check_floorplan: 0 failed' $(FLOW_WORK)/check_floorplan.log && [ $$status -eq 0 ] || \
+		{ echo "flow-check-floorplan: see $(FLOW_WORK)/check_floorplan.log"; exit 1; }
+
+flow-check-slvt:
+	@cd $(FLOW_ROOT) && CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_slvt.tcl \
+		> $(FLOW_WORK)/check_slvt.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(FLOW_WORK)/check_slvt.log; [ $$status -eq 0 ]
+
+# ------------------------------------------------------------------ bumps
+# Regenerates the committed feed points for sign-off's [power] sources.
+.PHONY: flow-bumps
+flow-bumps:
+	cd $(FLOW_ROOT) && BUMPS_DB=$(ORFS_RESULTS)/2_floorplan.odb BUMPS_OUT=$(FLOW_ROOT)/flow/power_sources.toml \
+		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/bumps.tcl
+
+# ------------------------------------------------------------------ CI
+# A clean run from synthesis through global placement, then the checks on
+# the placed database.
+.PHONY: flow-ci
+flow-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-clean && \
+	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb > $(FLOW_WORK)/flow_ci.log 2>&1 || \
+		{ tail -30 $(FLOW_WORK)/flow_ci.log; exit 1; }; \
+	echo "flow-ci: placed in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-checks || exit 1; \
+	echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"

@@ -1,0 +1,91 @@
+# ==============================================================================
+# place.tcl: scan chains stitched by location after global placement
+# ==============================================================================
+
+# Sixteen chains, never mixing clocks or domains: 0 to 11 for clk on VDD,
+# 12 to 14 for clk on VDD_SW and 15 for pclk. Each chain is a run of a
+# serpentine through the domain's flops, bottom to top.
+
+# Port flops were held at their edge for global placement; they are free
+# again for the legalizer.
+foreach flop $::port_flops { $flop setPlacementStatus PLACED }
+
+source [file join [file dirname [info script]] region_cells.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------ flops by chain group
+set groups {core {clk VDD 0 12} switched {clk VDD_SW 12 3} apb {pclk VDD 15 1}}
+dict for {group spec} $groups { set members($group) {} }
+
+foreach inst [$block getInsts] {
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+  set clock  [scan_clock_root $inst]
+  set supply [expr {[$inst getGroup] ne "NULL" ? "VDD_SW" : "VDD"}]
+  set found ""
+  dict for {group spec} $groups {
+    if {[lindex $spec 0] eq $clock && [lindex $spec 1] eq $supply} { set found $group }
+  }
+  if {$found eq ""} {
+    utl::error FLW 905 "Scan flop [$inst getName] is on clock '$clock' and $supply, which no chain takes."
+  }
+  lappend members($found) $inst
+}
+
+# ------------------------------------------------------------------ stitching
+set scan_en [[$block findBTerm scan_en] getNet]
+set band    [expr {round(5.0 * $dbu)}]
+
+dict for {group spec} $groups {
+  lassign $spec clock supply first count
+  set ordered {}
+  foreach inst $members($group) {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend ordered [list $row $key $inst]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  set total [llength $ordered]
+  if {$total < $count} {
+    utl::error FLW 906 "Only $total scan flops for the $count chains of $group."
+  }
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$first + $chain}]
+    set from  [expr {$chain * $total / $count}]
+    set to    [expr {($chain + 1) * $total / $count - 1}]
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach entry [lrange $ordered $from $to] {
+      set inst [lindex $entry 2]
+      [$inst findITerm SE] connect $scan_en
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+        $output connect $previous
+      }
+    }
+    if {[scan_is_first_stage $inst]} {
+      utl::error FLW 907 "Chain $index ends on synchronizer stage [$inst getName]."
+    }
+
+    # The RTL ties scan_out low; the tie cell goes and the last flop drives it.
+    set port    [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match "TIE*" [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      if {[llength [$old_net getITerms]] == 0} { odb::dbNet_destroy $old_net }
+    }
+    puts "scan: chain $index ($clock, $supply) [expr {$to - $from + 1}] flops"
+  }
+}
