@@ -157,7 +157,7 @@ module apb_core_regs (
   always_comb begin
     respond_data = '0;
     if (counter_select)   respond_data = counter_value[request_index[3:0]];
-    if (drop_select)      respond_data = drop_bits[32 * request_index[1:0] +: 32];
+    if (drop_select)      respond_data = drop_bits[{request_index[1:0], 5'd0} +: 32];
     if (status_select)    respond_data = status;
     if (bist_fail_select) respond_data = {22'd0, bist_fail};
   end

@@ -35,6 +35,26 @@ module context_queue (
   logic [ENTRIES-1:0][6:0]  flow;
   logic [ENTRIES-1:0][63:0] word;
 
+  // ------------------------------------------------------------ port A stage
+  // Port A comes from the end of the classification loop, so its push is
+  // registered here and written a cycle later. The stage is counted and
+  // looked up as an entry, which keeps the room checks exact.
+  logic        stage_valid;
+  logic [6:0]  stage_flow;
+  logic [63:0] stage_word;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) stage_valid <= 1'b0;
+    else              stage_valid <= push_a;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_a) begin
+      stage_flow <= push_a_flow;
+      stage_word <= push_a_word;
+    end
+  end
+
   // ------------------------------------------------------------ slots
   logic [ENTRIES-1:0] match_a;
   logic [ENTRIES-1:0] match_b;
@@ -45,7 +65,7 @@ module context_queue (
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      match_a[slot] = valid[slot] && flow[slot] == push_a_flow;
+      match_a[slot] = valid[slot] && flow[slot] == stage_flow;
       match_b[slot] = valid[slot] && flow[slot] == push_b_flow;
     end
   end
@@ -73,8 +93,8 @@ module context_queue (
     end
   end
 
-  assign write_a = !push_a ? '0 : |match_a ? match_a : free_a;
-  assign write_b = !push_b ? '0 : |match_b ? match_b : !(push_a && !(|match_a)) ? free_a : free_b;
+  assign write_a = !stage_valid ? '0 : |match_a ? match_a : free_a;
+  assign write_b = !push_b ? '0 : |match_b ? match_b : !(stage_valid && !(|match_a)) ? free_a : free_b;
 
   // ------------------------------------------------------------ drain
   logic [ENTRIES-1:0] drain_pick;
@@ -114,8 +134,8 @@ module context_queue (
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       if (write_a[slot]) begin
-        flow[slot] <= push_a_flow;
-        word[slot] <= push_a_word;
+        flow[slot] <= stage_flow;
+        word[slot] <= stage_word;
       end
       else if (write_b[slot]) begin
         flow[slot] <= push_b_flow;
@@ -134,19 +154,24 @@ module context_queue (
         lookup_word = word[slot];
       end
     end
+    if (stage_valid && stage_flow == lookup_flow) begin
+      lookup_hit  = 1'b1;
+      lookup_word = stage_word;
+    end
   end
 
   always_comb begin
     count = '0;
     for (int slot = 0; slot < ENTRIES; slot++) count = count + 3'(valid[slot]);
+    count = count + 3'(stage_valid && !(|match_a));
   end
 
   // ------------------------------------------------------------ checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push_a && push_b && push_a_flow == push_b_flow));
-      assert (!(push_a && !(|match_a) && free_a == '0));
-      assert (!(push_b && !(|match_b) && (push_a && !(|match_a) ? free_b : free_a) == '0));
+      assert (!(stage_valid && push_b && stage_flow == push_b_flow));
+      assert (!(stage_valid && !(|match_a) && free_a == '0));
+      assert (!(push_b && !(|match_b) && (stage_valid && !(|match_a) ? free_b : free_a) == '0));
     end
   end
 

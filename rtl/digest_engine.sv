@@ -208,13 +208,27 @@ module digest_engine #(
   logic [6:0]           read_flow;
   logic [26:0]          read_granule;
   logic [31:0]          read_crc;
+  logic                 read_forward;
+  logic [DIGEST_BANKS-1:0] read_bank_select;
+  logic [3:0]           read_lane_select;
+  logic [BANK_BITS-1:0] read_bank;
+  logic [7:0]           read_word;
 
+  // The request now in stage B is in stage C next cycle, so the forward
+  // decision and the one-hot selects are made here, ahead of the read data.
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid <= 1'b0;
+      read_valid   <= 1'b0;
+      read_forward <= 1'b0;
     end else begin
-      read_valid <= launch;
+      read_valid   <= launch;
+      read_forward <= read_valid && !read_compare && read_bank == launched_bank && read_word == launched_word;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_select <= DIGEST_BANKS'(1) << launched_bank;
+    read_lane_select <= 4'(1) << launched_granule[BANK_BITS + 1:BANK_BITS];
   end
 
   always_ff @(posedge clk) begin
@@ -225,32 +239,54 @@ module digest_engine #(
     read_crc     <= launched[31:0];
   end
 
-  logic [BANK_BITS-1:0] read_bank;
-  logic [7:0]           read_word;
-  logic [1:0]           read_lane;
-  logic                 forward;
   logic [127:0]         current_word;
-  logic [31:0]          current_lane;
   logic [127:0]         new_word;
   logic                 mismatch;
 
   assign read_bank = read_granule[BANK_BITS-1:0];
   assign read_word = {read_flow, read_granule[BANK_BITS + 2]};
-  assign read_lane = read_granule[BANK_BITS + 1:BANK_BITS];
 
   // The only insert to its bank that this read can have missed is the one
   // being written in stage C now.
-  assign forward      = write_valid && write_bank == read_bank && write_word == read_word;
-  assign current_word = forward ? write_data : bank_rdata[read_bank];
-  assign current_lane = current_word[32*read_lane +: 32];
-  assign mismatch     = current_lane != read_crc;
+  assign current_word = read_forward ? write_data : bank_rdata[read_bank];
+
+  // -------------------------------------------------- compare
+  // Each bank compares its own lane, so the bank select comes after the
+  // compare and off the macro's read path.
+  logic [DIGEST_BANKS-1:0] bank_mismatch;
+  logic                    forward_mismatch;
 
   always_comb begin
-    new_word = current_word;
-    if (read_replace) begin
-      new_word[32*read_lane +: 32] = read_crc;
-    end else begin
-      new_word[32*read_lane +: 32] = current_lane ^ read_crc;
+    logic [31:0] lane_value;
+
+    for (int bank = 0; bank < DIGEST_BANKS; bank++) begin
+      lane_value = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_lane_select[lane]) lane_value = lane_value | bank_rdata[bank][lane * 32 +: 32];
+      end
+      bank_mismatch[bank] = lane_value != read_crc;
+    end
+    lane_value = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_lane_select[lane]) lane_value = lane_value | write_data[lane * 32 +: 32];
+    end
+    forward_mismatch = lane_value != read_crc;
+  end
+
+  assign mismatch = read_forward ? forward_mismatch : |(bank_mismatch & read_bank_select);
+
+  // Lanes are written by constant selects. A variable part-select on the
+  // left becomes a shift of the 32-bit value, which some readers of the
+  // netlist evaluate as zero outside lane 0.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_lane_select[lane] && read_replace) begin
+        new_word[lane * 32 +: 32] = read_crc;
+      end else if (read_lane_select[lane]) begin
+        new_word[lane * 32 +: 32] = current_word[lane * 32 +: 32] ^ read_crc;
+      end else begin
+        new_word[lane * 32 +: 32] = current_word[lane * 32 +: 32];
+      end
     end
   end
 

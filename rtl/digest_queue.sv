@@ -30,25 +30,15 @@ module digest_queue #(
   assign removed = take_head || take_second;
   assign place   = count - COUNT_BITS'(removed);
 
-  for (genvar index = 0; index < DEPTH - 1; index++) begin : g_entry
-    logic load;
-    logic shift;
-
-    assign load  = push && place == COUNT_BITS'(index);
-    assign shift = take_head || (take_second && index >= 1);
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        entry[index] <= push_entry;
-      end else if (shift) begin
-        entry[index] <= entry[index + 1];
-      end
-    end
-  end
-
+  // One process writes every entry, because slices of one variable written
+  // from several processes are not read back alike by every tool.
   always_ff @(posedge clk) begin
-    if (push && place == COUNT_BITS'(DEPTH - 1)) begin
-      entry[DEPTH - 1] <= push_entry;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push && place == COUNT_BITS'(index)) begin
+        entry[index] <= push_entry;
+      end else if (index < DEPTH - 1 && (take_head || (take_second && index >= 1))) begin
+        entry[index] <= entry[(index + 1) % DEPTH];
+      end
     end
   end
 

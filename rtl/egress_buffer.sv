@@ -69,14 +69,19 @@ module egress_buffer (
   assign next_out = stored ? entry[read_pointer[2:0]] : arriving;
 
   // ------------------------------------------------------------ entries
+  // The entry at write_pointer is free whenever a beat arrives, so the beat
+  // is written even when it bypasses. That keeps out_ready off the entry
+  // enables, and only the pointer advance depends on the bypass.
   logic bypass;
   logic store;
+  logic entry_write;
 
-  assign bypass = load && !stored && !held_open && push_commit;
-  assign store  = push_valid && !bypass && !cut;
+  assign bypass      = load && !stored && !held_open && push_commit;
+  assign store       = push_valid && !bypass && !cut;
+  assign entry_write = push_valid && !cut;
 
   always_ff @(posedge clk) begin
-    if (store) entry[write_pointer[2:0]] <= arriving;
+    if (entry_write) entry[write_pointer[2:0]] <= arriving;
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +126,7 @@ module egress_buffer (
   // ------------------------------------------------------------ checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(store && write_pointer - read_pointer == 4'(DEPTH)));
+      assert (!(entry_write && write_pointer - read_pointer == 4'(DEPTH)));
       assert (!(push_valid && !push_release && held_open));
     end
   end

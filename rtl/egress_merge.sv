@@ -221,11 +221,21 @@ module egress_merge (
   // Credits
   // ====================================================================
 
-  // credit_ok leaves room for one take in the cycle that it is seen
+  // credit_ok leaves room for one take in the cycle that it is seen. The
+  // beat leaving for the output flops follows out_ready straight from the
+  // pin, so both sums are formed without it and leave picks one at the end.
   logic [4:0] credits;
   logic [4:0] returned;
+  logic [4:0] credits_stay;
+  logic [4:0] credits_leave;
+  logic [4:0] available_stay;
+  logic [4:0] available_leave;
 
-  assign returned = 5'(credit_return_fwd) + 5'(s4_valid && s4_compare) + 5'(leave) + 5'(dropped);
+  assign returned        = 5'(credit_return_fwd) + 5'(s4_valid && s4_compare) + 5'(dropped);
+  assign available_stay  = credits + returned;
+  assign available_leave = available_stay + 5'd1;
+  assign credits_stay    = available_stay - 5'(credit_take_fwd) - 5'(credit_take_rel);
+  assign credits_leave   = available_leave - 5'(credit_take_fwd) - 5'(credit_take_rel);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,8 +243,8 @@ module egress_merge (
       credit_ok <= 1'b0;
     end
     else begin
-      credits   <= credits + returned - 5'(credit_take_fwd) - 5'(credit_take_rel);
-      credit_ok <= credits + returned >= 5'd2;
+      credits   <= leave ? credits_leave : credits_stay;
+      credit_ok <= leave ? available_leave >= 5'd2 : available_stay >= 5'd2;
     end
   end
 

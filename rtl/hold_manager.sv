@@ -76,6 +76,7 @@ module hold_manager (
   // lists. free_count counts the blocks not yet promised to a segment.
   logic [127:0][6:0] next_link;
   logic [6:0]        free_head;
+  logic [6:0]        free_next;
   logic [7:0]        free_count;
 
   // ====================================================================
@@ -116,11 +117,11 @@ module hold_manager (
   assign start     = hold_valid && hold_first;
   assign fits      = free_count >= 8'(hold_blocks);
   assign take      = start ? fits : hold_valid && segment_open && !segment_discard;
-  assign beat_slot = start ? 2'd0 : slot + 2'd1;
+  assign beat_slot = hold_first ? 2'd0 : slot + 2'd1;
   assign new_block = take && (start || beat_slot == 2'd0);
 
   assign beat_block        = new_block ? free_head : current_block;
-  assign beat_piece_offset = start ? hold_offset : beat_slot == 2'd0 ? {hold_granule, 5'd0} : piece_offset;
+  assign beat_piece_offset = hold_first ? hold_offset : beat_slot == 2'd0 ? {hold_granule, 5'd0} : piece_offset;
   assign beat_piece_end    = hold_last ? hold_end : {hold_granule + 27'd1, 5'd0};
   assign block_complete    = take && (hold_last || beat_slot == 2'd3);
 
@@ -246,17 +247,17 @@ module hold_manager (
     end
   end
 
+  // The answer fields are read only with answer_valid, so they load in
+  // every cycle to keep finish off their enables.
   always_ff @(posedge clk) begin
-    if (finish) begin
-      answer_held        <= !reject_block && !reject_place;
-      answer_no_block    <= reject_block;
-      answer_flow        <= start ? hold_flow : segment_flow;
-      answer_offset      <= start ? hold_offset : segment_offset;
-      answer_expected    <= start ? hold_expected : segment_expected;
-      answer_head        <= mode == MODE_APPEND ? segment_head : start ? free_head : first_block;
-      answer_tail        <= mode == MODE_PREPEND ? segment_tail : last_block;
-      answer_head_offset <= mode == MODE_APPEND ? segment_head_offset : start ? hold_offset[17:0] : segment_offset[17:0];
-    end
+    answer_held        <= !reject_block && !reject_place;
+    answer_no_block    <= reject_block;
+    answer_flow        <= start ? hold_flow : segment_flow;
+    answer_offset      <= start ? hold_offset : segment_offset;
+    answer_expected    <= start ? hold_expected : segment_expected;
+    answer_head        <= mode == MODE_APPEND ? segment_head : start ? free_head : first_block;
+    answer_tail        <= mode == MODE_PREPEND ? segment_tail : last_block;
+    answer_head_offset <= mode == MODE_APPEND ? segment_head_offset : start ? hold_offset[17:0] : segment_offset[17:0];
   end
 
   // ====================================================================
@@ -269,43 +270,73 @@ module hold_manager (
   logic       link_append;
   logic       link_prepend;
   logic       push_back;
-  logic       link_write;
-  logic [6:0] link_block;
   logic [6:0] link_value;
 
   assign link_append  = decide_now && accept_now && mode_now == MODE_APPEND;
   assign link_prepend = finish && held_now && mode == MODE_PREPEND;
   assign push_back    = reject_place;
-  assign link_write   = link_append || link_prepend || push_back || release_free;
 
   always_comb begin
-    link_block = release_free_block;
     link_value = free_head;
-    if (link_append) begin
-      link_block = segment_tail;
-      link_value = first_block;
-    end
-    else if (link_prepend) begin
-      link_block = last_block;
-      link_value = segment_head;
-    end
-    else if (push_back) begin
-      link_block = first_block;
+    if (link_append)       link_value = first_block;
+    else if (link_prepend) link_value = segment_head;
+  end
+
+  // The placement decision arrives late from the descriptor read, so each
+  // block's write enable is built from decoded addresses and the decision
+  // is applied last.
+  logic [127:0] link_enable;
+
+  always_comb begin
+    for (int block = 0; block < 128; block++) begin
+      link_enable[block] = (link_append && segment_tail == 7'(block))
+                           || (link_prepend && last_block == 7'(block))
+                           || (push_back && first_block == 7'(block))
+                           || (release_free && release_free_block == 7'(block));
     end
   end
+
+  // free_next is kept equal to next_link[free_head], so that a pop takes
+  // the new head from a register and the list read moves one block ahead.
+  // A link written this cycle to the block that becomes the next one is
+  // forwarded.
+  logic       next_written;
+  logic       head_written;
+  logic [6:0] free_after_next;
+
+  assign next_written    = (link_append && segment_tail == free_next)
+                           || (link_prepend && last_block == free_next)
+                           || (push_back && first_block == free_next)
+                           || (release_free && release_free_block == free_next);
+  assign head_written    = (link_append && segment_tail == free_head)
+                           || (link_prepend && last_block == free_head)
+                           || (push_back && first_block == free_head)
+                           || (release_free && release_free_block == free_head);
+  assign free_after_next = next_written ? link_value : next_link[free_next];
 
   always_ff @(posedge clk) begin
     if (rst || test_sel) begin
       for (int block = 0; block < 128; block++) next_link[block] <= 7'(block + 1);
       free_head  <= '0;
+      free_next  <= 7'd1;
       free_count <= 8'd128;
     end
     else begin
-      if (link_write) next_link[link_block] <= link_value;
+      for (int block = 0; block < 128; block++) begin
+        if (link_enable[block]) next_link[block] <= link_value;
+      end
 
-      if (new_block)         free_head <= next_link[free_head];
-      else if (push_back)    free_head <= first_block;
-      else if (release_free) free_head <= release_free_block;
+      if (new_block) begin
+        free_head <= free_next;
+        free_next <= free_after_next;
+      end
+      else if (push_back || release_free) begin
+        free_head <= push_back ? first_block : release_free_block;
+        free_next <= free_head;
+      end
+      else if (head_written) begin
+        free_next <= link_value;
+      end
 
       if (start && fits)     free_count <= free_count - 8'(hold_blocks);
       else if (push_back)    free_count <= free_count + 8'(segment_blocks);
@@ -348,7 +379,7 @@ module hold_manager (
     desc_ce    = 1'b1;
     desc_we    = 1'b0;
     desc_addr  = hold_tail;
-    desc_wdata = {beat_piece_end, beat_piece_offset};
+    desc_wdata = park_valid ? park_word : {beat_piece_end, beat_piece_offset};
     if (release_desc_read) begin
       desc_addr = release_desc_block;
     end
@@ -358,7 +389,6 @@ module hold_manager (
     else if (park_valid) begin
       desc_we    = 1'b1;
       desc_addr  = park_block;
-      desc_wdata = park_word;
     end
     else if (desc_write) begin
       desc_we   = 1'b1;
@@ -479,6 +509,7 @@ module hold_manager (
       assert (!(start && segment_open));
       assert (free_count <= 8'd128);
       assert (!(new_block && !start && next_link[current_block] != free_head));
+      assert (free_next == next_link[free_head]);
       assert (32'(link_append) + 32'(link_prepend) + 32'(push_back) + 32'(release_free) <= 1);
     end
   end

@@ -343,10 +343,13 @@ module ingress_classifier (
   logic [63:0] bypass_word;
   logic [63:0] bypass_next;
 
-  // Second push port, shared by answers, release results and commands
+  // Second push port, shared by answers, release results and commands.
+  // Room is kept for any S2 first beat that may push, which takes the
+  // classification result off this path.
   logic        room_b;
+  logic        push_a_possible;
 
-  assign room_b = 3'(queue_count) + 3'(push_a) <= 3'd3;
+  assign room_b = 3'(queue_count) + 3'(push_a_possible) <= 3'd3;
 
   // ====================================================================
   // Flow state vectors
@@ -545,7 +548,7 @@ module ingress_classifier (
 
   assign replay_early    = early && (3'(pending_count) + 3'(s3_early_start) >= 3'd4 || (s3_early_start && s3_last));
   assign replay          = s2_valid && s2_first && (pending_hit || replay_early);
-  assign classify        = s2_valid && s2_first && !replay;
+  assign classify        = s2_valid && s2_first;
   assign release_request = state == RUN && s2_valid && s2_last && !replay
                            && (s2_first ? reach && !sw_hold_stop : segment_reach);
   assign rewind          = replay || release_request;
@@ -554,7 +557,8 @@ module ingress_classifier (
   // -------------------------------------------------- bypass and queue
   logic bypass_from_s2;
 
-  assign bypass_from_s2 = s2_valid && s2_first && !pending_hit;
+  assign bypass_from_s2  = s2_valid && s2_first && !pending_hit;
+  assign push_a_possible = bypass_from_s2 && !dropped;
   assign bypass_next    = {context_head_offset, context_tail, context_head, expected_next};
 
   assign push_a      = bypass_from_s2 && forward_segment;
@@ -574,8 +578,9 @@ module ingress_classifier (
     else     s3_valid <= retire;
   end
 
+  // A replayed beat leaves S3 invalid, so these load on any S2 beat
   always_ff @(posedge clk) begin
-    if (retire) begin
+    if (s2_valid) begin
       s3_first   <= s2_first;
       s3_last    <= s2_last;
       s3_flow    <= s2_flow;
@@ -962,7 +967,7 @@ module ingress_classifier (
   assign cmd_done    = command_apply;
 
   always_ff @(posedge clk) begin
-    if (release_request) release_flow_q <= s2_flow;
+    if (s2_valid && s2_last) release_flow_q <= s2_flow;
   end
 
   always_comb begin

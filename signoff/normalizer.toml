@@ -2,7 +2,7 @@
 # normalizer.toml -- sign-off configuration of the normalizer
 # ======================================================================
 
-include = "signoff/normalizer.limits.toml"
+include = ["signoff/normalizer.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 patience = 4
 

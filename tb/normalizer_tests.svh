@@ -3,7 +3,7 @@
 // ============================================================================
 
   // ==========================================================================
-  // Helpers for directed tests
+  // Directed test utilities
   // ==========================================================================
 
   function automatic real rate_since(longint beats_before, longint offered_before);
