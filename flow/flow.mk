@@ -86,8 +86,9 @@ flow-bumps:
 flow-ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-clean && \
+	mkdir -p $(FLOW_WORK) && \
 	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb > $(FLOW_WORK)/flow_ci.log 2>&1 || \
 		{ tail -30 $(FLOW_WORK)/flow_ci.log; exit 1; }; \
 	echo "flow-ci: placed in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-checks || exit 1; \
+	$(MAKE) --no-print-directory -k -f $(FLOW_ROOT)/flow/flow.mk flow-checks || exit 1; \
 	echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"
