@@ -91,7 +91,9 @@ with ``BENCH PASS`` or ``BENCH FAIL``.
    ``+test=review``        R1, R2, R3 with C2, R4, R8, C1, C4,
                            digest forwarding, offset wrap, hold window
                            boundary, placement and no-free-block drops,
-                           event queue overflow
+                           event queue overflow with ``ev_ready`` low, and
+                           event loss while ``ev_ready`` is high 35% of
+                           cycles with counter 11 checked exactly
    ``+test=model``         one sequence for each protocol-model
                            counterexample in ``tests/cases/model_*.txt``,
                            with the power loss of ``model_release_beats``

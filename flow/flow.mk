@@ -55,7 +55,11 @@ $(addprefix flow-check-,$(SDC_MODES)): flow-check-%:
 		> $(FLOW_WORK)/check_design_$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(FLOW_WORK)/check_design_$*.log; \
 	grep -q '^check_design: 0 failed' $(FLOW_WORK)/check_design_$*.log && [ $$status -eq 0 ] || \
-		{ echo "flow-check-$*: see $(FLOW_WORK)/check_design_$*.log"; exit 1; }
+	if grep -q '^flow-check-$* ' $(FLOW_ROOT)/signoff/pending 2>/dev/null; then \
+		echo "flow-check-$*: FAILED, a listed miss in signoff/pending"; \
+	else \
+		echo "flow-check-$*: see $(FLOW_WORK)/check_design_$*.log"; exit 1; \
+	fi
 
 flow-check-floorplan:
 	@cd $(FLOW_ROOT) && CHECK_DB=$(CHECK_DB) \

@@ -39,3 +39,27 @@ sdc  = ["flow/sdc/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["flow/sdc/mbist.sdc"]
+
+# ---------------------------------------------------------------- ports
+# Scan ports in every mode, at the 100 MHz shift clock's budget of 0.3 ns
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Every other port in scan shift, where the functional budgets are not bound
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Clocks, resets and the power controller's ports: driver and load only
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -234,6 +234,7 @@
 
   task automatic test_review();
     int mismatches_before;
+    longint lost_before;
 
     // R1: a segment accepted after a release request waits for the release
     section = "R1";
@@ -451,6 +452,39 @@
     clear_counters();
     model.dropped[18] = 1;
     restart_flow(18, 0);
+
+    // event loss while events drain
+    // Drops arrive faster than a part-time ev_ready drains them, so events are
+    // lost in cycles that also transfer one. Counter 11 must match exactly.
+    section = "event loss in transfer";
+    restart_flow(19, 32'h0100_0000);
+    wait_quiet();
+    check_counters("event loss before");
+    lost_before          = model.count[0][CNT_EVENTS_LOST];
+    events_may_drop      = 1;
+    traffic.ev_ready_pct = 35;
+    for (int i = 0; i < 48; i++) send(19, 32'h0102_0000 + 32'(64 * i), 32);
+    for (int i = 0; i < 16; i++) send(19, 32'h0104_0000 + 32'(64 * i), 64);
+    wait_sent();
+    wait_cycles(300);
+    wait_quiet();
+
+    // Placement drops answer late, so they meet window drops in one cycle.
+    send(19, 32'h0100_1000, 32);
+    wait_quiet();
+    for (int i = 0; i < 60; i++) begin
+      if (i % 3 == 0 || i % 7 == 0) send(19, 32'h0100_1000, 32);
+      else send(19, 32'h0106_0000 + 32'(64 * i), 32);
+    end
+    wait_sent();
+    wait_cycles(300);
+    traffic.ev_ready_pct = 100;
+    wait_quiet();
+    events_may_drop = 0;
+    if (model.count[0][CNT_EVENTS_LOST] == lost_before) fail("event loss in transfer: no event was lost");
+    check_counters("event loss in transfer");
+    restart_flow(19, 32'h0200_0000);
+    wait_quiet();
 
     // C4: out_ready low holds the egress beat
     section = "C4";
