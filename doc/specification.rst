@@ -39,7 +39,7 @@ The main figures of the block are listed below.
    Digest banks               ``DIGEST_BANKS`` = 4 (2 to 8 accepted)
    Hold store                 128 blocks of 4 beats (16 KiB)
    Macros                     8 fakeram_256x128, 2 fakeram7_128x64
-   Placed cells               48,000 planned, 51,000 estimated (section 14)
+   Synthesized cells          80,587 measured, planned size corrected (14)
    Core outline               about 262 x 131 um at 54% (estimate, section 11)
    SLVT share                 at most 32% of cells
    Static IR drop             at most 2.4% on VDD, VDD_SW and VSS (section 12)
@@ -834,9 +834,12 @@ estimate, and it is not taken from synthesis.
    ============ ====== ====== ================================================
 
 The size check allows 1.5 times the locked ceiling of 64,000 cells, which is
-96,000. The cells of one bank slice are taken from the first synthesis, and if
-the design at N = 4 is still off 48,000, the planned figure is replaced by the
-measured one. The measured figure is given in the README's results table.
+96,000. The flow's synthesis of the RTL of commit fbba6ec at N = 4 gave
+80,587 cells (21,821 um2 with the ten macros, run P2 of runs/runs.rst), so the
+planned size of the block is corrected from 48,000 to 80,600 cells. The
+estimate above missed mainly the 256-bit staging of the skid, egress and hold
+paths and the scan and repair cells. A digest bank costs 225 to 285 cells,
+measured by synthesis of the digest engine alone at N = 2, 4 and 8.
 
 14.2 Digest banks
 ~~~~~~~~~~~~~~~~~
@@ -852,7 +855,7 @@ accepted values.
    macros (N + 6)           8            10           14
    window (8N granules)     16 (512 B)   32 (1 KiB)   64 (2 KiB)
    fill count bits          5            6            7
-   cells (estimate)         47,800       51,000       57,600
+   cells                    80,000 (est) 80,587       81,500 (est)
    bank load, in order      100%         50%          25%
    digest macro pairs       about 48 um  about 97 um  about 194 um
    ======================== ============ ============ ============

@@ -22,20 +22,20 @@ place. Clock tree, routing, GDS and the full sign-off run have not been done,
 so every layout, timing, power, IR and deck check is open. The open items with
 their figures are listed in `signoff/pending`.
 
-The figures below come from commit FIGCOMMIT unless a row says otherwise.
+The figures below come from commit fbba6ec unless a row says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Ingress rate, in order and overlapping | at least 99 beats per 100 clocks | 100 | bench `+test=rate` | met |
 | In-order latency | 7 clocks | at most 6 edges after capture, asserted | bench | met |
 | Bench runs | all pass | 13 of 13 | `signoff --only bench` | met |
-| Mutants, all modules | 26 of 30 | MUTALL | `signoff --only mutants` | MUTSTATE |
-| Mutants, control logic | 14 of 20 | MUTCTRL | `signoff --only mutants` | met |
+| Mutants, all modules | 26 of 30 | 25 of 30 | `signoff --only mutants` | open, pending |
+| Mutants, control logic | 14 of 20 | 17 of 20 | `signoff --only mutants` | met |
 | Protocol models | no error, each under 5 min | 4 runs, no error | `make model` | met |
-| Synthesized cells | planned 48,000 (ceiling 96,000) | 80,587 | flow synthesis, run P2 | within ceiling, plan corrected |
-| Utilization | 54% | UTIL | run P2, placed | UTILSTATE |
-| Placed setup WNS, func, SS | no worse than -47 ps | WNS | run P2, global placement | WNSSTATE |
-| SLVT share | at most 32% of cells | SLVT | run P2 | SLVTSTATE |
+| Synthesized cells | planned 48,000 (ceiling 96,000) | 80,587 | flow synthesis, run P2 | within the ceiling; planned size corrected to 80,600 in the specification |
+| Utilization | 54% | 54.2% | run P2, placed | met |
+| Placed setup WNS, func, SS | no worse than -47 ps | -231 ps | run P2, global placement | open, pending |
+| SLVT share | at most 32% of cells | 9.7% (placed, before repair) | run P2 | met |
 | Core clock after routing | 943 ps, SS, 5% OCV | not run | | open |
 | Hold at FF | no violation | not run | | open |
 | Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | not run | | open |
