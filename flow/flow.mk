@@ -94,5 +94,17 @@ flow-ci:
 	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb > $(FLOW_WORK)/flow_ci.log 2>&1 || \
 		{ tail -30 $(FLOW_WORK)/flow_ci.log; exit 1; }; \
 	echo "flow-ci: placed in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory -k -f $(FLOW_ROOT)/flow/flow.mk flow-checks || exit 1; \
+	$(MAKE) --no-print-directory -k -j 5 -f $(FLOW_ROOT)/flow/flow.mk flow-checks FLOW_THREADS=1 || exit 1; \
 	echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------ hand-off
+# GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner,
+# written from the routed database into build/views.
+FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
+
+.PHONY: views
+views:
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) VIEWS_SDC_FILE=flow/sdc/views.sdc || exit 1; \
+	done

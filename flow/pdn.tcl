@@ -19,13 +19,7 @@ add_global_connection -net VDD_SW -inst_pattern {^u_switched[./].*} -pin_pattern
 add_global_connection -net VDD_SW -inst_pattern {.*_PD_SW_.*}    -pin_pattern {^VDD$} -power
 add_global_connection -net VDD    -inst_pattern {.*}             -pin_pattern {^VDD$} -power
 add_global_connection -net VSS    -inst_pattern {.*}             -pin_pattern {^VSS$} -ground
-
-# global_connect skips dont_touch cells (the synchronizers and the clock
-# gate), so their flag is lifted around it.
-set untouchable [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
-foreach inst $untouchable { $inst setDoNotTouch 0 }
 global_connect
-foreach inst $untouchable { $inst setDoNotTouch 1 }
 
 # ------------------------------------------------------------------ domains
 set_voltage_domain -name CORE  -power VDD    -ground VSS

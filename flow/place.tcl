@@ -6,9 +6,10 @@
 # 12 to 14 for clk on VDD_SW and 15 for pclk. Each chain is a run of a
 # serpentine through the domain's flops, bottom to top.
 
-# Port flops were held at their edge for global placement; they are free
-# again for the legalizer.
+# Port flops and BIST select nets were held for global placement; they are
+# free again for the legalizer and for repair.
 foreach flop $::port_flops { $flop setPlacementStatus PLACED }
+foreach net $::held_nets { $net setDoNotTouch 0 }
 
 source [file join [file dirname [info script]] region_cells.tcl]
 source [file join [file dirname [info script]] scan.tcl]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# port_flops.tcl: stream port flops held at their edge for placement
+# port_flops.tcl: port flops and BIST select nets held for placement
 # ==============================================================================
 
 # The ingress budget leaves 330 ps inside the block and egress 519 ps, so the
@@ -29,11 +29,11 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getN
   if {![llength $pins]} continue
   set pin_y [[lindex [[lindex $pins 0] getBoxes] 0] yMin]
 
-  # The flops on the port's net, or behind one buffer on it
+  # The flops on the port's net, or behind one buffer or inverter on it
   set nets [list [$bterm getNet]]
   foreach iterm [[$bterm getNet] getITerms] {
     set cell [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
       lappend nets [[$cell findITerm A] getNet] [[$cell findITerm Y] getNet]
     }
   }
@@ -57,3 +57,15 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getN
   }
 }
 puts "ports: [llength $::port_flops] flops held beside their pins"
+
+# ------------------------------------------------------------------ BIST select nets
+# The mbist mode holds the BIST select nets by name, and the buffer removal
+# at the start of global placement would merge them away, so they are
+# dont_touch until it is done (place.tcl frees them for repair).
+set ::held_nets {}
+foreach name {u_mbist_aon.test_sel u_switched/u_mbist_sw.test_sel} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 909 "No net $name for the mbist mode." }
+  $net setDoNotTouch 1
+  lappend ::held_nets $net
+}

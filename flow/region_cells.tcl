@@ -3,9 +3,8 @@
 # ==============================================================================
 
 # Global placement does not keep other cells out of the region, and buffers
-# from timing repair join no group. A repair buffer that touches the domain
-# joins it and takes its name prefix, so that the supply rules give it
-# VDD_SW. Any other cell must stay on when VDD_SW is off, so it is moved just
+# from timing repair join no group. A repair buffer of the domain joins it
+# and takes its name prefix, so that the supply rules give it VDD_SW. Any other cell must stay on when VDD_SW is off, so it is moved just
 # outside the nearest edge of the region for the legalizer.
 
 set block  [ord::get_db_block]
@@ -17,10 +16,13 @@ proc inside_region {inst region} {
   return [expr {$x >= [$region xMin] && $x < [$region xMax] && $y >= [$region yMin] && $y < [$region yMax]}]
 }
 
-# A buffer belongs to the domain when the domain drives it or when it
-# drives nothing but the domain.
+# A repair buffer (a buffer or inverter whose name has no hierarchy)
+# belongs to the domain when the domain drives it or when it drives nothing
+# but the domain. Cells from synthesis never change domain.
 proc belongs_to_group {inst group} {
-  if {[string match "_*" [$inst getName]]} { return 0 }
+  set name [$inst getName]
+  if {[regexp {[._]} [string index $name 0]] || [string first . $name] >= 0} { return 0 }
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
   set loads_in_group 1
   foreach iterm [$inst getITerms] {
     if {![$iterm isConnected] || [$iterm getSigType] in {POWER GROUND}} continue

@@ -1,12 +1,14 @@
 # ==============================================================================
-# synth_attributes.tcl: RTL attributes that OpenROAD can read
+# synth_attributes.tcl: RTL attributes left out of the netlist
 # ==============================================================================
 
-# OpenROAD's Verilog reader takes dont_touch as a number and stops on the
-# RTL's dont_touch = "true", so the attribute is set to 1 on the same cells.
-setattr -set dont_touch 1 a:dont_touch
+# The RTL marks its kit cells dont_touch. OpenROAD's Verilog reader stops on
+# dont_touch = "true" (stoi), and a dont_touch load pin refuses the buffer
+# tree that nets such as scan_en and the clamp enable need (RSZ-3006). The
+# cells keep their names through keep, which is left in place.
+setattr -unset dont_touch a:dont_touch
 
-# The clamp gates keep their names by keep alone. As dont_touch, their
-# enable pins could not take the buffer tree that a net of several hundred
-# loads needs (RSZ-3006).
-setattr -unset dont_touch clamp_and*/u_and
+# Synthesis merges each BIST select register with its equal, the running
+# flag, and the name is lost. The select net is kept by name, so that the
+# mbist mode can hold it by case analysis at its driver.
+setattr -set keep 1 mbist_march*/w:test_sel

@@ -73,7 +73,11 @@ proc behind_clock_gate {inst} {
 }
 proc endpoint_register {endpoint} {
   set block [ord::get_db_block]
-  if {[regexp {^(.*)/[^/]+$} $endpoint -> name]} { return [$block findInst $name] }
+  if {[regexp {^(.*)/[^/]+$} $endpoint -> name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
+  }
   set net [[$block findBTerm $endpoint] getNet]
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
   return NULL

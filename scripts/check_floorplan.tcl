@@ -158,7 +158,7 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $wrong]}] "pin sides" \
   "signal pins: in_* west, out_* ev_* east, the rest south [lrange $wrong 0 5]"
 
-# Flops behind each stream port, through at most one buffer.
+# Flops behind each stream port, through at most one buffer or inverter.
 set reach_limit [expr {[target FP_PORT_REACH 20.0] * $dbu}]
 set worst 0
 set worst_name ""
@@ -168,7 +168,7 @@ foreach bterm [$block getBTerms] {
   set nets [list [$bterm getNet]]
   foreach iterm [[$bterm getNet] getITerms] {
     set buffer [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$buffer getMaster] getName]]} {
       lappend nets [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
     }
   }
