@@ -75,7 +75,8 @@
       "+test=model",
       "+test=resets",
       "+test=power",
-      "+test=bist"
+      "+test=bist",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1384,15 +1384,16 @@ module normalizer_tb;
     reg_expect(12'h0FC, 0, 32'hFFFF_FFFF, "unmapped address");
 
     case (test_name)
-      "workload": test_workload();
-      "rate":     test_rate();
-      "random":   test_random();
-      "review":   test_review();
-      "model":    test_model();
-      "resets":   test_resets();
-      "power":    test_power();
-      "bist":     test_bist();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "rate":       test_rate();
+      "random":     test_random();
+      "review":     test_review();
+      "model":      test_model();
+      "resets":     test_resets();
+      "power":      test_power();
+      "bist":       test_bist();
+      "contention": test_contention();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

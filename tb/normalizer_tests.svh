@@ -1163,6 +1163,7 @@
 
   task automatic test_power();
     bit [31:0] value;
+    int        wake_delays [9] = '{2, 6, 10, 14, 18, 22, 30, 60, 120};
 
     // a power cycle with traffic going on
     section = "power cycle";
@@ -1425,6 +1426,225 @@
     hold_pieces(64, 4, 150);
     fill_gaps(64, 4);
     check_counters(section);
+
+    // a new request while the domain powers up: the block powers down again
+    section = "request during power-up";
+    hold_pieces(70, 2, 64);
+    power_down();
+    foreach (wake_delays[i]) begin
+      ack_expect   = 2;
+      sw_sleep_req = 0;
+      wait_cycles(wake_delays[i]);
+      sw_sleep_req = 1;
+      model.push_event(SRC_POWER, 0, 16'(1) << EV_POWER_DOWN, 0, 1);
+      wait_ack(1);
+      wait_cycles(40);
+      ack_expect      = 1;
+      model.domain_on = 0;
+      check_status(0, $sformatf("request %0d cycles into power-up", wake_delays[i]));
+      send(70, model.expected[70] + 256, 64);
+      wait_quiet();
+    end
+    power_up();
+    wait_domain(1);
+    hold_pieces(70, 2, 64);
+    fill_gaps(70, 2);
+    check_counters(section);
+
+    // power fault in a released piece while egress is stalled
+    for (int variant = 0; variant < 10; variant++) begin
+      int        flow;
+      int        ahead;
+      int        whole;
+      int        beats;
+      int        lost;
+      bit [31:0] at;
+      flow    = 72 + variant;
+      ahead   = variant % 3;
+      section = $sformatf("fault in a stalled release %0d", variant);
+      wait_quiet();
+      clear_counters();
+      watch_flow(flow);
+      power_events_logged = 1;
+      allow_truncate      = 1;
+      send(flow, 32, 256);
+      wait_sent();
+      wait_cycles(20);
+      out_force_low = 45 + 3 * variant;
+      if (ahead > 0) send_up_to(90, model.expected[90] + 32 * 2 * ahead, 4);
+      send(flow, 0, 32);
+      wait_sent();
+      wait_cycles(3 + 3 * variant);
+      ack_expect      = 2;
+      sw_pwr_good     = 0;
+      model.domain_on = 0;
+      wait_cycles(80);
+      send(flow, 288, 32);
+      wait_unscored_idle(100);
+
+      // gap fill, then whole pieces or a first beat, each ending where the next starts
+      whole = 0;
+      beats = 0;
+      at    = 0;
+      foreach (seen_segments[i]) begin
+        bit [31:0] piece_end;
+        piece_end = i == 1 ? 160 : 288;
+        if (seen_segments[i].offset != at || !seen_segments[i].complete)
+          fail($sformatf("egress segment 0x%08h+%0d%s, expected one at 0x%08h with out_last",
+                         seen_segments[i].offset, seen_segments[i].length,
+                         seen_segments[i].complete ? "" : " without out_last", at));
+        else if (i == 0 && seen_segments[i].length != 32)
+          fail("the gap fill did not leave whole");
+        else if (i > 0 && at != 288 && seen_segments[i].offset + seen_segments[i].length != piece_end &&
+                 seen_segments[i].length != 32)
+          fail($sformatf("released segment 0x%08h+%0d is neither a whole piece nor its first beat",
+                         seen_segments[i].offset, seen_segments[i].length));
+        if (i > 0 && at != 288) begin
+          beats += beats_of(seen_segments[i].offset, seen_segments[i].length);
+          if (seen_segments[i].offset + seen_segments[i].length == piece_end) whole++;
+        end
+        at = seen_segments[i].offset + seen_segments[i].length;
+      end
+      note($sformatf("%0d whole pieces left before the fault, egress ends at %0d", whole, at));
+      fault_event(lost, section);
+      if (lost < 2 - whole - 1 || lost > 2 - whole)
+        fail($sformatf("event 7 reports %0d pieces lost, %0d were left", lost, 2 - whole));
+      if (at != 320) begin
+        bit found;
+        found = 0;
+        foreach (seen_events[i])
+          if (!found && seen_events[i].flow == flow && seen_events[i].offset == 288 &&
+              seen_events[i].code == EV_DOMAIN_OFF) begin
+            found = 1;
+            seen_events.delete(i);
+          end
+        if (!found) fail("no event 5 for the early segment at 288");
+      end
+      expect_counter(CNT_RELEASED_BEATS, beats, section);
+      expect_counter(CNT_PIECES_LOST, lost, section);
+      expect_counter(CNT_POWER_FAULTS, 1, section);
+      power_back();
+      end_watched(flow, section);
+    end
+    check_counters("stalled release faults");
+  endtask
+
+  // ==========================================================================
+  // contention: requests that meet on the context port, the event queue and
+  // the release unit
+  // ==========================================================================
+
+  // Every flow of a list gets an in-order segment up to an offset
+  task automatic open_window(int first_flow, int flows, bit [31:0] target);
+    for (int f = first_flow; f < first_flow + flows; f++) send_up_to(f, target, 16);
+    wait_quiet();
+  endtask
+
+  task automatic test_contention();
+    longint start_beats;
+    longint start_offered;
+    longint lost_before;
+    int     mismatches_before;
+
+    // one-beat segments of different flows at one a clock, with hold answers
+    // and release results writing the context in the same cycles
+    for (int phase = 0; phase < 2; phase++) begin
+      section = $sformatf("context port %0d", phase);
+      set_traffic_default();
+      traffic.flow_lo      = 0;
+      traffic.flow_hi      = 63;
+      traffic.w_early      = 30;
+      traffic.beats_min    = 2;
+      traffic.beats_max    = 2;
+      traffic.one_beat_pct = phase == 0 ? 100 : 50;
+      start_beats   = accepted_beats;
+      start_offered = offered_cycles;
+      run_traffic(2500);
+      $display("FIGURE one_beat_%0d_beats_per_100_clocks %0.1f", phase, rate_since(start_beats, start_offered));
+      wait_quiet();
+      check_counters(section);
+      reopen_flows(1, 0);
+    end
+
+    // a digest event and a classifier event in one cycle, while the full queue
+    // sends one; the classifier event is lost and counted
+    section = "event loss beside a mismatch";
+    set_traffic_default();
+    open_window(100, 16, 512);
+    send(120, 0, 64);
+    wait_quiet();
+    send_bad(120, 0, 64, 40);
+    wait_quiet();
+    wait_cycles(150);
+    if (!model.dropped[120]) fail("flow 120 is not dropped in the model");
+    check_counters("event loss before");
+    lost_before       = model.count[0][CNT_EVENTS_LOST];
+    mismatches_before = model.mismatches;
+    events_may_drop   = 1;
+    for (int round = 0; round < 2; round++) begin
+      traffic.ev_ready_pct = round == 0 ? 60 : 75;
+      for (int i = 0; i < 240; i++) begin
+        send(120, 32'h0001_0000 + 32'(4096 * round + 32 * i), 32);
+        if (i % 30 == 10) send_bad(100 + 8 * round + i / 30, 64, 64, 100);
+      end
+      wait_sent();
+      wait_cycles(100);
+    end
+    traffic.ev_ready_pct = 100;
+    wait_quiet();
+    events_may_drop = 0;
+    if (model.mismatches - mismatches_before != 16)
+      fail($sformatf("%0d mismatches predicted, 16 sent", model.mismatches - mismatches_before));
+    if (model.count[0][CNT_EVENTS_LOST] == lost_before) fail("event loss beside a mismatch: no event was lost");
+    check_counters(section);
+    reopen_flows(0, 0);
+
+    // a flow command frees a flow that holds one piece, after a release that
+    // stopped in front of a later piece
+    section = "flow command on one piece";
+    send(96, 64, 32);
+    send(96, 256, 32);
+    send(97, 128, 64);
+    wait_sent();
+    wait_cycles(30);
+    send(96, 0, 64);
+    wait_quiet();
+    if (model.held[96].size() != 1 || model.held[97].size() != 1) fail("flows 96 and 97 should hold one piece each");
+    flow_command(97, 32'h0004_0000);
+    send(97, 32'h0004_0000, 160);
+    send(97, 32'h0004_0000 + 320, 32);
+    wait_sent();
+    wait_cycles(30);
+    send_up_to(97, 32'h0004_0000 + 320, 8);
+    wait_quiet();
+    if (model.expected[97] != 32'h0004_0000 + 352) fail("flow 97 did not reach its new piece's end");
+    check_counters(section);
+
+    // the same after the flow was dropped by a mismatch
+    section = "flow command on a dropped flow";
+    send(98, 64, 32);
+    send(98, 512, 32);
+    send(99, 0, 128);
+    send(99, 256, 64);
+    wait_sent();
+    wait_cycles(30);
+    send(98, 0, 64);
+    wait_quiet();
+    send_bad(99, 0, 64, 40);
+    wait_quiet();
+    wait_cycles(150);
+    if (!model.dropped[99] || model.held[99].size() != 1) fail("flow 99 should be dropped with one piece held");
+    flow_command(99, 0);
+    send(99, 0, 64);
+    send(99, 64, 256);
+    send(99, 400, 32);
+    wait_sent();
+    wait_cycles(30);
+    send_up_to(99, 400, 8);
+    wait_quiet();
+    if (model.expected[99] != 432) fail("flow 99 did not reach its new piece's end");
+    check_counters(section);
+    reopen_flows(1, 0);
   endtask
 
   // ==========================================================================
