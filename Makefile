@@ -11,9 +11,9 @@ BUILD   := build
 all: final
 
 # ---------------------------------------------------------------- checks
-# CI's test: lock, design rules and the bench on the RTL, then mutants
+# CI's test: lock, design rules and the bench on the RTL, then mutants and coverage
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 12 --out $(BUILD)/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 12 --out $(BUILD)/signoff/test
 
 ci: test flow-ci early
 

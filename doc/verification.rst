@@ -68,8 +68,9 @@ stream is counted as lost, and the count must equal counter 11.
 3 Runs
 ------
 
-The bench has nine runs, listed below. Each prints a summary line and ends
-with ``BENCH PASS`` or ``BENCH FAIL``.
+The bench has ten runs, listed below. Each prints a summary line and ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and each has a watchdog of 400 us of
+simulated time.
 
 .. table:: Runs
 
@@ -107,9 +108,19 @@ with ``BENCH PASS`` or ``BENCH FAIL``.
    ``+test=power``         a power cycle in traffic, R6, R7 (request held
                            while power-good returns, withdrawn requests,
                            unrequested fall idle and during a release),
-                           R10, C3
+                           R10, C3, a new request at nine points of a
+                           power-up, and power faults at ten points of a
+                           release while ``out_ready`` is low
    ``+test=bist``          register map, counter clear, memory BIST on all
                            ten macros, traffic after the sweep
+   ``+test=contention``    one-beat segments of 64 flows at one a clock with
+                           holds and releases, so that segment write-backs
+                           and hold answers meet in the write-back queue;
+                           a digest event and a classifier event that meet
+                           a full event queue in a cycle that sends one,
+                           with counter 11 checked exactly; flow commands
+                           on a flow that holds one piece, also after a
+                           mismatch dropped it
    ======================= ==================================================
 
 The design review findings map to the runs as follows.
