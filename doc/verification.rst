@@ -113,14 +113,14 @@ simulated time.
                            release while ``out_ready`` is low
    ``+test=bist``          register map, counter clear, memory BIST on all
                            ten macros, traffic after the sweep
-   ``+test=contention``    one-beat segments of 64 flows at one a clock with
-                           holds and releases, so that segment write-backs
-                           and hold answers meet in the write-back queue;
-                           a digest event and a classifier event that meet
-                           a full event queue in a cycle that sends one,
-                           with counter 11 checked exactly; flow commands
-                           on a flow that holds one piece, also after a
-                           mismatch dropped it
+   ``+test=contention``    one- and two-beat segments of 64 flows at one a
+                           clock with holds and releases (write-backs meet
+                           hold answers in the write-back queue), a digest
+                           and a classifier event meeting a full event
+                           queue in a cycle that sends one (counter 11
+                           checked exactly), and flow commands on a flow
+                           that holds one piece, also after a mismatch
+                           dropped it
    ======================= ==================================================
 
 The design review findings map to the runs as follows.
@@ -192,15 +192,84 @@ cycle of an APB clear, the order of events of different sources in different
 cycles, and the moment at which a flow command takes effect against segments
 of its flow in flight.
 
-5 Running
+5 Mutants and coverage
+----------------------
+
+The sign-off tool draws 30 mutants over all modules and 20 more in control
+logic, and a mutant is caught when a run fails or hangs with it. Coverage is
+taken over all runs together. The results of the bench are listed below.
+
+.. table:: Mutants and coverage
+
+   ========================= ============ ========
+   Measure                   Result       Bar
+   ========================= ============ ========
+   mutants, all modules      27 of 30     26
+   mutants, control logic    17 of 20     14
+   RTL lines                 99.4%        90%
+   RTL branches              98.6%        90%
+   ========================= ============ ========
+
+The contention run catches two mutants that no earlier run reached: a lost
+segment event that is not counted when it meets a digest event and a full
+event queue in a cycle that sends one, and a second free slot of the
+write-back queue that stays free while it holds a flow's write-back.
+
+The six survivors change nothing that the specification defines at the ports
+of the RTL, or need a run far longer than the bench allows. They are listed
+below with the reason.
+
+.. table:: Survivors
+
+   =============================== ==============================================
+   Mutant                          Reason
+   =============================== ==============================================
+   clamp enable of one release     The merge takes release data only with its
+   data bit stuck open             valid, which has its own clamp, so the bit
+                                   reaches no port while the domain's state is
+                                   known. The clamps are checked by the netlist
+                                   simulation of a power cycle, in which that
+                                   state is unknown.
+   egress buffer entry written     The entry lies past the committed beats and
+   during a cut                    is free whenever a beat arrives, so it is
+                                   written again before it is read. The power
+                                   run cuts released pieces with ``out_ready``
+                                   low and sees no difference.
+   test enable of the switched     It acts only while ``scan_en`` is 1, where
+   domain's clock gate stuck at 0  the specification defines no behaviour of the
+                                   RTL at its ports. The scan shift simulation
+                                   of the netlist covers it.
+   bit 22 of counter 9 stuck at 0  The bit needs 4,194,304 released beats, about
+                                   4.2 million clocks, far past the bench's
+                                   40 s.
+   end-of-list flag of the walk    The walk serves only flow commands, and a
+   that frees a list               flow command clears the flow's list-valid bit
+                                   itself. The contention run gives flow
+                                   commands on flows that hold one piece.
+   bit 3 of the power timer on     The timer is loaded again before any state
+   the way to power-down           that reads it. The power run raises a
+                                   request at nine points of a power-up.
+   =============================== ==============================================
+
+The lines and branches not reached are listed in ``coverage/uncovered.txt``
+of the run. They are the default arms of state decoders, the wait for room in
+the write-back queue at the end of a release or a flow command, two orderings
+inside the hold manager's free list, and a flow command written while the
+reset sweep runs. The interface specification gives no outcome for the last
+case, so no test makes it. No code is excluded.
+
+6 Running
 ---------
 
 The sign-off tool builds the bench with Verilator and runs every entry of
-``design.json`` from the project root.
+``design.json`` from the project root. The ten runs take about 4 s together.
+The ``test`` target of the Makefile runs the bench, the mutants and coverage
+as CI does.
 
 ::
 
    signoff run signoff/normalizer.toml --only design,bench
+   make test
 
 A run can be traced per flow with ``+trace_flow=N``, which prints every
 segment, egress segment and event of that flow.

@@ -1546,8 +1546,7 @@
     longint lost_before;
     int     mismatches_before;
 
-    // one-beat segments of different flows at one a clock, with hold answers
-    // and release results writing the context in the same cycles
+    // short segments of many flows, with hold answers meeting write-backs
     for (int phase = 0; phase < 2; phase++) begin
       section = $sformatf("context port %0d", phase);
       set_traffic_default();
@@ -1566,8 +1565,8 @@
       reopen_flows(1, 0);
     end
 
-    // a digest event and a classifier event in one cycle, while the full queue
-    // sends one; the classifier event is lost and counted
+    // A digest event and a classifier event meet a full queue in a cycle that
+    // sends one, so the classifier event is lost and must be counted.
     section = "event loss beside a mismatch";
     set_traffic_default();
     open_window(100, 16, 512);
