@@ -8,17 +8,34 @@ BUILD   := build
 
 .PHONY: all test ci signoff early clean
 
-all: final
+all: final views
 
 # ---------------------------------------------------------------- checks
-# CI's test: lock, design rules and the bench on the RTL, then mutants and coverage
-test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 12 --out $(BUILD)/signoff/test
+# CI's test: lock, design rules and the bench on the RTL, then mutants and
+# coverage. It runs on the cores that the flow leaves free, so that CI can
+# run both side by side.
+TEST_CPUS ?= 8-14
+TEST_JOBS ?= 7
 
-ci: test flow-ci early
+test:
+	taskset -c $(TEST_CPUS) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage \
+		-j $(TEST_JOBS) --out $(BUILD)/signoff/test
+
+ci:
+	$(MAKE) --no-print-directory -j 2 test flow-ci
+	$(MAKE) --no-print-directory early
 
 early:
 	signoff run $(CONFIG) --early $(CHECK_DB) --out $(BUILD)/signoff/early
+
+# ---------------------------------------------------------------- sign-off
+# The routed database through the whole sign-off run, then the project's
+# own checks. Both always run to the end; the target fails if either did.
+signoff: final views
+	status=0; \
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/normalizer || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- parts
 include model/model.mk

@@ -71,9 +71,23 @@ export GPL_TIMING_DRIVEN      = 1
 # Port budgets follow the built tree, so the SDC is read again after it and
 # timing is repaired then (flow/cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export FLOW_SDC_FILE          = $(FLOW_DIR)/sdc/flow.sdc
 export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------ route
+# Repair after global routing legalizes through the same region sorting.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_finish.tcl
+
+# ------------------------------------------------------------------ final
+# Sign-off measures static drop with the bumps as sources, so the flow's
+# own analysis, fed over every top strap, is left out.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_prepare.tcl
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =
 
 # ------------------------------------------------------------------ reports
 export SKIP_REPORT_METRICS = 1

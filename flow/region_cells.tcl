@@ -52,7 +52,6 @@ while {$joined} {
   foreach inst $strays {
     if {[belongs_to_group $inst $group]} {
       $group addInst $inst
-      if {![regexp {^u_switched[./]} [$inst getName]]} { $inst rename "u_switched/[$inst getName]" }
       incr adopted
       set joined 1
     } else {
@@ -77,5 +76,17 @@ foreach inst $strays {
     $inst setLocation [expr {[$region xMax] + $step}] $y
   }
 }
+
+# Members take the domain's name prefix, so that the supply rules give them
+# VDD_SW. An incremental global route finds its cells by name, so inside
+# one the renaming waits (grt_finish.tcl).
+set renamed 0
+if {![info exists ::region_names_held] || !$::region_names_held} {
+  foreach inst [$group getInsts] {
+    if {[regexp {^u_switched[./]} [$inst getName]]} continue
+    $inst rename "u_switched/[$inst getName]"
+    incr renamed
+  }
+}
 global_connect
-puts "PD_SW: $adopted repair cells joined the domain, [llength $strays] moved out"
+puts "PD_SW: $adopted repair cells joined the domain, $renamed renamed, [llength $strays] moved out"

@@ -7,10 +7,14 @@ design  = "design.json"
 patience = 4
 
 # ---------------------------------------------------------------- files
+# The flow's work folder; -D flow=FOLDER judges another run of it.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/normalizer/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/normalizer/base/6_final.odb"
-gds   = "build/flow/results/asap7/normalizer/base/6_final.gds"
+synth = "$flow/results/asap7/normalizer/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/normalizer/base/6_final.odb"
+gds   = "$flow/results/asap7/normalizer/base/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 # The kit ships no model of the 128x64 RAM and ORs writes in the 256x128
@@ -63,3 +67,62 @@ load_ff   = 10
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ---------------------------------------------------------------- scan
+# Scan flops are swapped in and stitched by the flow after synthesis; the
+# RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_first", "u_reset_sync.u_second",
+          "u_apb.u_crossing.u_core_reset_sync.u_first", "u_apb.u_crossing.u_core_reset_sync.u_second"]
+reason = "asserted asynchronously, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_reset_sync.u_first", "u_apb.u_reset_sync.u_second",
+          "u_apb.u_crossing.u_apb_reset_sync.u_first", "u_apb.u_crossing.u_apb_reset_sync.u_second"]
+reason = "asserted asynchronously, released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sw_sleep_req"]
+to     = ["u_power.u_sleep_req_sync.u_first"]
+reason = "the chip's power controller drives the sleep request on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sw_pwr_good"]
+to     = ["u_power.u_pwr_good_sync.u_first"]
+reason = "the power-good input comes from the off-chip switch"
+
+# The raw power-good also closes the clamps at once, so that a rail that
+# falls without a request sends no unknown value into VDD logic.
+[[crossing]]
+scheme = "other"
+from   = ["sw_pwr_good"]
+reason = "an unrequested fall of power-good forces every clamped output of the switched domain to 0 at once; the power sequencer acts only on the synchronized copy, and the VDD_SW power-cycle netlist simulation covers the case"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_crossing.request_toggle_q", "u_apb.u_crossing.ack_toggle_q"]
+reason = "toggle handshake of the APB access to core registers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_crossing.launch_write_q", "u_apb.u_crossing.launch_index_q",
+          "u_apb.u_crossing.launch_data_q", "u_apb.u_pclk.flow_offset"]
+reason = "request fields and the flow offset register are pclk registers that no APB access changes while a request is in flight (APB accesses are serial), and clk loads them only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_crossing.response_data"]
+reason = "read data is held on clk from the acknowledge toggle until the next request, and loaded on pclk only after the synchronized toggle"

@@ -3,7 +3,11 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------ electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the driver out, since a timing model
+# counts the clock port's driver into every arc.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers.
