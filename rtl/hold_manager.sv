@@ -39,6 +39,7 @@ module hold_manager (
   input  logic                 release_desc_read,
   input  logic [6:0]           release_desc_block,
   output logic [63:0]          desc_rdata,
+  input  logic                 release_sending,
   input  logic                 release_data_read,
   input  logic [6:0]           release_data_block,
   input  logic [1:0]           release_data_slot,
@@ -270,49 +271,61 @@ module hold_manager (
   logic       link_append;
   logic       link_prepend;
   logic       push_back;
+  logic       link_write;
+  logic [6:0] link_block;
   logic [6:0] link_value;
 
   assign link_append  = decide_now && accept_now && mode_now == MODE_APPEND;
   assign link_prepend = finish && held_now && mode == MODE_PREPEND;
   assign push_back    = reject_place;
+  assign link_write   = link_append || link_prepend || push_back || release_free;
 
   always_comb begin
+    link_block = release_free_block;
     link_value = free_head;
-    if (link_append)       link_value = first_block;
-    else if (link_prepend) link_value = segment_head;
+    if (link_append) begin
+      link_block = segment_tail;
+      link_value = first_block;
+    end
+    else if (link_prepend) begin
+      link_block = last_block;
+      link_value = segment_head;
+    end
+    else if (push_back) begin
+      link_block = first_block;
+    end
   end
 
-  // The placement decision arrives late from the descriptor read, so each
-  // block's write enable is built from decoded addresses and the decision
-  // is applied last.
-  logic [127:0] link_enable;
+  // The placement decision arrives late from the descriptor read, so the
+  // link write is registered and lands in the array one cycle later. Reads
+  // of the array take a link still waiting here.
+  logic       pending_valid;
+  logic [6:0] pending_block;
+  logic [6:0] pending_value;
 
-  always_comb begin
-    for (int block = 0; block < 128; block++) begin
-      link_enable[block] = (link_append && segment_tail == 7'(block))
-                           || (link_prepend && last_block == 7'(block))
-                           || (push_back && first_block == 7'(block))
-                           || (release_free && release_free_block == 7'(block));
-    end
+  always_ff @(posedge clk) begin
+    if (rst || test_sel) pending_valid <= 1'b0;
+    else                 pending_valid <= link_write;
+  end
+
+  always_ff @(posedge clk) begin
+    pending_block <= link_block;
+    pending_value <= link_value;
   end
 
   // free_next is kept equal to next_link[free_head], so that a pop takes
   // the new head from a register and the list read moves one block ahead.
-  // A link written this cycle to the block that becomes the next one is
-  // forwarded.
-  logic       next_written;
-  logic       head_written;
+  // Decision writes never reach a block in the free list, so only the
+  // pending link is forwarded. A refused segment returns the count held
+  // before its start, which is kept to take the adder off the decision.
   logic [6:0] free_after_next;
+  logic [7:0] count_before;
 
-  assign next_written    = (link_append && segment_tail == free_next)
-                           || (link_prepend && last_block == free_next)
-                           || (push_back && first_block == free_next)
-                           || (release_free && release_free_block == free_next);
-  assign head_written    = (link_append && segment_tail == free_head)
-                           || (link_prepend && last_block == free_head)
-                           || (push_back && first_block == free_head)
-                           || (release_free && release_free_block == free_head);
-  assign free_after_next = next_written ? link_value : next_link[free_next];
+  assign free_after_next = pending_valid && pending_block == free_next ? pending_value : next_link[free_next];
+
+  always_ff @(posedge clk) begin
+    if (start) count_before <= free_count;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || test_sel) begin
@@ -323,7 +336,7 @@ module hold_manager (
     end
     else begin
       for (int block = 0; block < 128; block++) begin
-        if (link_enable[block]) next_link[block] <= link_value;
+        if (pending_valid && pending_block == 7'(block)) next_link[block] <= pending_value;
       end
 
       if (new_block) begin
@@ -334,17 +347,14 @@ module hold_manager (
         free_head <= push_back ? first_block : release_free_block;
         free_next <= free_head;
       end
-      else if (head_written) begin
-        free_next <= link_value;
-      end
 
       if (start && fits)     free_count <= free_count - 8'(hold_blocks);
-      else if (push_back)    free_count <= free_count + 8'(segment_blocks);
+      else if (push_back)    free_count <= count_before;
       else if (release_free) free_count <= free_count + 8'd1;
     end
   end
 
-  assign release_next_block = next_link[release_next_query];
+  assign release_next_block = pending_valid && pending_block == release_next_query ? pending_value : next_link[release_next_query];
 
   // ====================================================================
   // Descriptor macro
@@ -425,13 +435,15 @@ module hold_manager (
   logic [6:0] store_block;
   logic       read_pair;
 
+  // The release owns the address while it sends beats, and its read
+  // decision comes late, so it drives only the enables.
   assign store_write = take;
   assign store_read  = release_data_read;
-  assign store_slot  = store_read ? release_data_slot : beat_slot;
-  assign store_block = store_read ? release_data_block : beat_block;
+  assign store_slot  = release_sending ? release_data_slot : beat_slot;
+  assign store_block = release_sending ? release_data_block : beat_block;
 
   always_ff @(posedge clk) begin
-    if (store_read) read_pair <= release_data_slot[0];
+    read_pair <= release_data_slot[0];
   end
 
   logic [1:0][255:0] pair_rdata;
@@ -502,14 +514,20 @@ module hold_manager (
   // Checks
   // ====================================================================
 
+  function automatic logic [6:0] link_stored(input logic [6:0] block);
+    return pending_valid && pending_block == block ? pending_value : next_link[block];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst && !test_sel) begin
-      assert (!(hold_valid && (release_desc_read || release_data_read || release_free)));
+      assert (!(hold_valid && (release_desc_read || release_sending || release_free)));
+      assert (!(release_data_read && !release_sending));
       assert (!(park_valid && desc_write));
       assert (!(start && segment_open));
       assert (free_count <= 8'd128);
-      assert (!(new_block && !start && next_link[current_block] != free_head));
-      assert (free_next == next_link[free_head]);
+      assert (!(new_block && !start && link_stored(current_block) != free_head));
+      assert (free_count < 8'd2 || free_next == link_stored(free_head));
+      assert (!(push_back && count_before != free_count + 8'(segment_blocks)));
       assert (32'(link_append) + 32'(link_prepend) + 32'(push_back) + 32'(release_free) <= 1);
     end
   end

@@ -45,6 +45,7 @@ module release_unit (
   output logic         desc_read,
   output logic [6:0]   desc_block,
   input  logic [63:0]  desc_rdata,
+  output logic         sending,
   output logic         data_read,
   output logic [6:0]   data_block,
   output logic [1:0]   data_slot,
@@ -174,6 +175,7 @@ module release_unit (
   assign stall   = send && !(credit_ok && !digest_busy);
   assign advance = state == BEATS && !stall;
 
+  assign sending     = state == BEATS;
   assign data_read   = send && !stall;
   assign data_block  = current;
   assign data_slot   = index;

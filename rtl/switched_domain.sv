@@ -80,6 +80,7 @@ module switched_domain (
   logic         desc_read;
   logic [6:0]   desc_block;
   logic [63:0]  desc_rdata;
+  logic         sending;
   logic         data_read;
   logic [6:0]   data_block;
   logic [1:0]   data_slot;
@@ -129,6 +130,7 @@ module switched_domain (
     .release_desc_read  (desc_read),
     .release_desc_block (desc_block),
     .desc_rdata         (desc_rdata),
+    .release_sending    (sending),
     .release_data_read  (data_read),
     .release_data_block (data_block),
     .release_data_slot  (data_slot),
@@ -181,6 +183,7 @@ module switched_domain (
     .desc_read               (desc_read),
     .desc_block              (desc_block),
     .desc_rdata              (desc_rdata),
+    .sending                 (sending),
     .data_read               (data_read),
     .data_block              (data_block),
     .data_slot               (data_slot),
