@@ -778,7 +778,9 @@ typical-only models and are estimates.
 
 The SRAM read loops are the context read into classification, the digest
 read-modify-write with its forwarding compare and the descriptor read into the
-link update. Together with the bypass loop of section 4.3 they are where SLVT
+placement decision. The hold manager registers the link write that the
+decision makes and writes the array one cycle later, so the decision does not
+reach the 128 link registers. Together with the bypass loop of section 4.3 they are where SLVT
 cells are spent.
 
 13.3 SLVT cap
