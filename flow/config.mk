@@ -77,6 +77,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export FLOW_SDC_FILE          = $(FLOW_DIR)/sdc/flow.sdc
 export HOLD_SLACK_MARGIN      = 10
 
+# Routed wires came out up to 18% slower in slew than their estimates
+# (0.378 ns against the 0.32 ns limit), so slew and load are repaired with
+# margin.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ------------------------------------------------------------------ route
 # Repair after global routing legalizes through the same region sorting.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_prepare.tcl

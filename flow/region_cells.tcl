@@ -37,6 +37,23 @@ proc belongs_to_group {inst group} {
   return $loads_in_group
 }
 
+# Repair inside the domain's module names its buffers after the module, so
+# the supply rules give them VDD_SW wherever they stand. Any such buffer
+# outside the group joins it and is moved just inside the nearest edge.
+set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set pulled_in 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  if {![regexp {^u_switched[./]} [$inst getName]]} continue
+  $group addInst $inst
+  if {[inside_region $inst $region]} continue
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, [$region xMin] + $step), [$region xMax] - $step - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$region yMin] + $step), [$region yMax] - $step)}]
+  $inst setLocation $x $y
+  incr pulled_in
+}
+
 set strays {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
@@ -61,7 +78,6 @@ while {$joined} {
   set strays $remaining
 }
 
-set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach inst $strays {
   lassign [$inst getLocation] x y
   set to_west  [expr {$x - [$region xMin]}]
@@ -80,13 +96,18 @@ foreach inst $strays {
 # Members take the domain's name prefix, so that the supply rules give them
 # VDD_SW. An incremental global route finds its cells by name, so inside
 # one the renaming waits (grt_finish.tcl).
+# global_connect leaves a connected pin alone, so a renamed cell that was
+# already on VDD is moved to VDD_SW by hand.
 set renamed 0
+set vdd_sw [$block findNet VDD_SW]
 if {![info exists ::region_names_held] || !$::region_names_held} {
   foreach inst [$group getInsts] {
     if {[regexp {^u_switched[./]} [$inst getName]]} continue
     $inst rename "u_switched/[$inst getName]"
+    set supply [$inst findITerm VDD]
+    if {$supply ne "NULL" && $vdd_sw ne "NULL"} { $supply connect $vdd_sw }
     incr renamed
   }
 }
 global_connect
-puts "PD_SW: $adopted repair cells joined the domain, $renamed renamed, [llength $strays] moved out"
+puts "PD_SW: $adopted repair cells joined the domain, $pulled_in pulled in, $renamed renamed, [llength $strays] moved out"
