@@ -39,6 +39,20 @@ foreach inst [$block getInsts] {
 set scan_en [[$block findBTerm scan_en] getNet]
 set band    [expr {round(5.0 * $dbu)}]
 
+# A chain of VDD_SW flops reaches its port through a clamp on VDD, like
+# every other output of the domain, and shares the clamps' enable.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set clamp_open NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clamp\..*u_and$} [$inst getName]]} {
+    set clamp_open [[$inst findITerm B] getNet]
+    break
+  }
+}
+if {$clamp_open eq "NULL"} { utl::error FLW 912 "No clamp cell to take the enable from." }
+set region [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
 dict for {group spec} $groups {
   lassign $spec clock supply first count
   set ordered {}
@@ -75,7 +89,18 @@ dict for {group spec} $groups {
       utl::error FLW 907 "Chain $index ends on synchronizer stage [$inst getName]."
     }
 
-    # The RTL ties scan_out low; the tie cell goes and the last flop drives it.
+    if {$supply eq "VDD_SW"} {
+      set clamp [odb::dbInst_create $block $and_master "u_clamp.scan_out_${index}.u_and"]
+      [$clamp findITerm A] connect $previous
+      [$clamp findITerm B] connect $clamp_open
+      set previous [odb::dbNet_create $block "scan_out_clamped_${index}"]
+      [$clamp findITerm Y] connect $previous
+      lassign [$inst getLocation] x y
+      $clamp setLocation $x [expr {[$region yMin] - 2 * $row_height}]
+      $clamp setPlacementStatus PLACED
+    }
+
+    # The RTL ties scan_out low; the tie cell goes and the chain drives it.
     set port    [$block findBTerm "scan_out\[$index\]"]
     set old_net [$port getNet]
     $port disconnect

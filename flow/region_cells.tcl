@@ -1,84 +1,147 @@
 # ==============================================================================
-# region_cells.tcl: repair cells inside the reorder region
+# region_cells.tcl: added buffers sorted into their supply domain
 # ==============================================================================
 
-# Global placement does not keep other cells out of the region, and buffers
-# from timing repair join no group. A repair buffer of the domain joins it
-# and takes its name prefix, so that the supply rules give it VDD_SW. Any other cell must stay on when VDD_SW is off, so it is moved just
-# outside the nearest edge of the region for the legalizer.
+# Global placement does not keep other cells out of the reorder region, and
+# buffers from repair and the clock tree join no group. OpenROAD also names
+# a new buffer after the module of the net it cuts, so a u_switched prefix
+# says nothing about the buffer's supply. Cells from synthesis keep the
+# domain of their module; every added buffer takes the domain that its
+# connections call for, gets the matching name and supply pin, and is moved
+# to its own side of the region edge for the legalizer.
 
 set block  [ord::get_db_block]
 set group  [$block findGroup PD_SW]
 set region [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+set vdd    [$block findNet VDD]
+set vdd_sw [$block findNet VDD_SW]
+set step   [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 proc inside_region {inst region} {
   lassign [$inst getLocation] x y
   return [expr {$x >= [$region xMin] && $x < [$region xMax] && $y >= [$region yMin] && $y < [$region yMax]}]
 }
 
-# A repair buffer (a buffer or inverter whose name has no hierarchy)
-# belongs to the domain when the domain drives it or when it drives nothing
-# but the domain. Cells from synthesis never change domain.
-proc belongs_to_group {inst group} {
-  set name [$inst getName]
-  if {[regexp {[._]} [string index $name 0]] || [string first . $name] >= 0} { return 0 }
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
-  set loads_in_group 1
+# Synthesis names cells _N_ or by their register path; repair and the tree
+# name theirs without either.
+proc added_buffer {inst} {
+  regsub {^u_switched/} [$inst getName] {} name
+  if {[regexp {^[._]} $name] || [string first . $name] >= 0} { return 0 }
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc clamp_cell {inst} {
+  return [regexp {^u_clamp\..*u_and$} [$inst getName]]
+}
+
+# ------------------------------------------------------------------ domains
+# A buffer is on VDD_SW when all its loads are, or when the domain drives it
+# and it feeds only the domain and clamp inputs. The tree's dummy loads,
+# which drive nothing, follow their driver and count as no load. Membership
+# only grows, so chains settle one link a round.
+proc drives_nothing {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isConnected] || [$iterm getSigType] in {POWER GROUND}} continue
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other getInst] eq $inst} continue
-      set member [expr {[[$other getInst] getGroup] eq $group}]
-      if {[$iterm isInputSignal] && [$other isOutputSignal] && $member} { return 1 }
-      if {[$iterm isOutputSignal] && !$member} { set loads_in_group 0 }
-    }
-    if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getBTerms]]} { set loads_in_group 0 }
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} { return 0 }
   }
-  return $loads_in_group
+  return 1
 }
 
-# Repair inside the domain's module names its buffers after the module, so
-# the supply rules give them VDD_SW wherever they stand. Any such buffer
-# outside the group joins it and is moved just inside the nearest edge.
-set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set pulled_in 0
+set added {}
 foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-  if {![regexp {^u_switched[./]} [$inst getName]]} continue
-  $group addInst $inst
-  if {[inside_region $inst $region]} continue
-  lassign [$inst getLocation] x y
-  set x [expr {min(max($x, [$region xMin] + $step), [$region xMax] - $step - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max($y, [$region yMin] + $step), [$region yMax] - $step)}]
-  $inst setLocation $x $y
-  incr pulled_in
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  if {[added_buffer $inst]} {
+    lappend added $inst
+    if {[drives_nothing $inst]} { set dummy($inst) 1 }
+  } elseif {[$inst getGroup] ne "NULL"} {
+    set switched($inst) 1
+  }
 }
 
-set strays {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-  if {[inside_region $inst $region]} { lappend strays $inst }
+proc on_switched {inst} {
+  upvar switched switched dummy dummy
+  set driven 0
+  set loads 0
+  set domain_loads 0
+  set clamp_loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      if {[$iterm isInputSignal] && [$other isOutputSignal] && [info exists switched($cell)]} { set driven 1 }
+      if {[$iterm isOutputSignal] && [$other isInputSignal] && ![info exists dummy($cell)]} {
+        incr loads
+        if {[info exists switched($cell)]} {
+          incr domain_loads
+        } elseif {[clamp_cell $cell]} {
+          incr clamp_loads
+        }
+      }
+    }
+    if {[$iterm isOutputSignal]} { incr loads [llength [$net getBTerms]] }
+  }
+  if {$loads == 0} { return $driven }
+  if {$domain_loads == $loads} { return 1 }
+  return [expr {$driven && $domain_loads + $clamp_loads == $loads}]
 }
 
-# Chains of buffers join one link at a time.
-set joined 1
-set adopted 0
-while {$joined} {
-  set joined 0
-  set remaining {}
-  foreach inst $strays {
-    if {[belongs_to_group $inst $group]} {
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $added {
+    if {[info exists switched($inst)]} continue
+    if {[on_switched $inst]} {
+      set switched($inst) 1
+      set changed 1
+    }
+  }
+}
+
+# ------------------------------------------------------------------ names, supplies, places
+# An incremental global route finds its cells by name, so inside one the
+# renaming waits (grt_finish.tcl). global_connect leaves a connected pin
+# alone, so the supply pin is set here.
+set names_held [expr {[info exists ::region_names_held] && $::region_names_held}]
+set joined 0
+set left 0
+foreach inst $added {
+  set name [$inst getName]
+  set supply [$inst findITerm VDD]
+  if {[info exists switched($inst)]} {
+    if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
-      incr adopted
-      set joined 1
-    } else {
-      lappend remaining $inst
+      incr joined
+    }
+    if {$supply ne "NULL"} { $supply connect $vdd_sw }
+    if {!$names_held && ![regexp {^u_switched[./]} $name]} { $inst rename "u_switched/$name" }
+    if {![inside_region $inst $region]} {
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, [$region xMin] + $step), [$region xMax] - $step - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($y, [$region yMin] + $step), [$region yMax] - $step)}]
+      $inst setLocation $x $y
+    }
+  } else {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+      incr left
+    }
+    if {$supply ne "NULL"} { $supply connect $vdd }
+    if {!$names_held && [regexp {^u_switched[./](.*)$} $name -> base]} {
+      while {[$block findInst $base] ne "NULL"} { set base "${base}_aon" }
+      $inst rename $base
     }
   }
-  set strays $remaining
 }
 
-foreach inst $strays {
+# Any other cell inside the region must stay on when VDD_SW is off, so it is
+# moved just outside the nearest edge.
+set strays 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  if {![inside_region $inst $region]} continue
   lassign [$inst getLocation] x y
   set to_west  [expr {$x - [$region xMin]}]
   set to_east  [expr {[$region xMax] - $x}]
@@ -91,23 +154,7 @@ foreach inst $strays {
   } else {
     $inst setLocation [expr {[$region xMax] + $step}] $y
   }
-}
-
-# Members take the domain's name prefix, so that the supply rules give them
-# VDD_SW. An incremental global route finds its cells by name, so inside
-# one the renaming waits (grt_finish.tcl).
-# global_connect leaves a connected pin alone, so a renamed cell that was
-# already on VDD is moved to VDD_SW by hand.
-set renamed 0
-set vdd_sw [$block findNet VDD_SW]
-if {![info exists ::region_names_held] || !$::region_names_held} {
-  foreach inst [$group getInsts] {
-    if {[regexp {^u_switched[./]} [$inst getName]]} continue
-    $inst rename "u_switched/[$inst getName]"
-    set supply [$inst findITerm VDD]
-    if {$supply ne "NULL" && $vdd_sw ne "NULL"} { $supply connect $vdd_sw }
-    incr renamed
-  }
+  incr strays
 }
 global_connect
-puts "PD_SW: $adopted repair cells joined the domain, $pulled_in pulled in, $renamed renamed, [llength $strays] moved out"
+puts "PD_SW: [array size switched] cells, $joined added buffers joined, $left left, $strays moved out"
