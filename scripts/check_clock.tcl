@@ -1,0 +1,221 @@
+# ==============================================================================
+# check_clock.tcl: utilization, SLVT share and clock tree at the slow corner
+# ==============================================================================
+
+# CLOCK_DB=X.odb CLOCK_SDC=X.sdc openroad -exit scripts/check_clock.tcl
+# CLOCK_SPEF, if set, replaces the placement estimate of the parasitics.
+
+set failures 0
+proc verdict {ok name detail} {
+  global failures
+  puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} { incr failures }
+}
+proc limit {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+foreach name {CLOCK_DB CLOCK_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL inputs                   $name is not set or not readable"
+    exit 1
+  }
+}
+
+# ------------------------------------------------------------------ design
+read_db $::env(CLOCK_DB)
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+set libraries {}
+foreach library [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*]] {
+  if {![string match "*FAKE*" $library]} { lappend libraries $library }
+}
+lappend libraries $kit/lib/NLDM/fakeram_256x128.lib $kit/lib/NLDM/fakeram7_128x64.lib
+if {[llength $libraries] != 17} {
+  puts "FAIL inputs                   [llength $libraries] slow-corner libraries found, expected 17"
+  exit 1
+}
+foreach library $libraries { read_liberty $library }
+read_sdc $::env(CLOCK_SDC)
+source $kit/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "SPEF"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+report_wns
+
+# ------------------------------------------------------------------ utilization
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set counts {L 0 R 0 SL 0}
+set other 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  set area   [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^TAPCELL} $name]} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+    dict incr counts $vt
+  } else {
+    incr other
+  }
+}
+set utilization [expr {$core_area > 0 ? 100.0 * ($cell_area + $macro_area) / $core_area : 0.0}]
+verdict [expr {$core_area > 0 && $utilization < 100.0}] utilization \
+  [format "%.1f%% (cells with taps %.0f, macros %.0f, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+
+# ------------------------------------------------------------------ threshold voltage
+set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+set slvt_share  [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
+set slvt_limit  [limit CLOCK_SLVT_LIMIT 32.0]
+verdict [expr {$cells > 0 && $other == 0 && $slvt_share <= $slvt_limit}] "slvt share" \
+  [format "%.1f%% of %d cells (LVT %d, RVT %d, SLVT %d, other %d), limit %s%%" $slvt_share $cells \
+     [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other $slvt_limit]
+
+# ------------------------------------------------------------------ clock pins
+# Register and macro clock pins with their latest arrival at the slow corner.
+set unclocked {}
+foreach clock {clk pclk} { set arrivals($clock) {} }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin_name clk
+  } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+    set pin_name CLK
+  } else {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+  if {$pin eq ""} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk pclk} || $arrival eq "" || abs($arrival) > 1e6} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  lappend arrivals([lindex $clocks 0]) $arrival
+  set flop_arrival([$inst getName]) $arrival
+}
+verdict [expr {[llength $unclocked] == 0}] "clock pins" \
+  "[llength $arrivals(clk)] on clk, [llength $arrivals(pclk)] on pclk, [llength $unclocked] without one clock [lrange $unclocked 0 2]"
+
+foreach clock {clk pclk} {
+  set values $arrivals($clock)
+  if {![llength $values]} {
+    verdict 0 "$clock tree" "no register or macro clock pin"
+    continue
+  }
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  verdict 1 "$clock insertion" \
+    [format "min %.1f, mean %.1f, max %.1f ps over %d pins (%s)" [lindex $sorted 0] $mean [lindex $sorted end] \
+       [llength $values] $parasitics]
+  verdict 1 "$clock skew" [format "%.1f ps, latest minus earliest arrival" [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# ------------------------------------------------------------------ port flops
+# An output port's flop is found behind buffers and inverters. An input
+# port's flops are the first ones its fanout reaches, through at most three
+# cells, because in_valid meets in_ready in a gate before its flop.
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc output_port_flop {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    if {[is_flop $driver]} { return [list [$driver getName]] }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return {} }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc input_port_flops {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set flops {}
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { lappend flops [$inst getName] }
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    if {[llength $flops]} { return $flops }
+    set frontier [lsort -unique $next]
+  }
+  return {}
+}
+
+set port_flops {}
+set missing {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(in|out|ev)_} $name] || $name in {out_ready ev_ready}} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set flops [input_port_flops [$bterm getNet]]
+  } else {
+    set flops [output_port_flop [$bterm getNet]]
+  }
+  set known {}
+  foreach flop $flops {
+    if {[info exists flop_arrival($flop)]} { lappend known $flop }
+  }
+  if {![llength $known]} {
+    lappend missing $name
+  } else {
+    lappend port_flops {*}$known
+  }
+}
+set port_flops [lsort -unique $port_flops]
+set spread_limit [limit CLOCK_PORT_SPREAD 30.0]
+if {[llength $port_flops] && ![llength $missing]} {
+  set values [lmap flop $port_flops {set flop_arrival($flop)}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst 0.0
+  set worst_flop ""
+  foreach flop $port_flops {
+    set deviation [expr {abs($flop_arrival($flop) - $mean)}]
+    if {$deviation > $worst} {
+      set worst $deviation
+      set worst_flop $flop
+    }
+  }
+  verdict [expr {$worst <= $spread_limit}] "port flop arrival" \
+    [format "%d flops, mean %.1f ps, worst %.1f ps from it (%s), limit %s ps" [llength $port_flops] $mean \
+       $worst $worst_flop $spread_limit]
+} else {
+  verdict 0 "port flop arrival" "no flop found for [llength $missing] ports: [lrange $missing 0 4]"
+}
+
+puts "check_clock: $failures failed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,74 @@
+# ==============================================================================
+# checks.mk: netlist simulations and clock tree checks
+# ==============================================================================
+
+CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECK_RESULTS ?= $(CHECK_ROOT)/build/flow/results/asap7/normalizer/base
+CHECK_WORK    ?= $(CHECK_ROOT)/build/checks
+CHECK_CPUS    ?= 13-14
+CHECK_FIRST    = $(firstword $(subst -, ,$(CHECK_CPUS)))
+CHECK_SECOND   = $(lastword $(subst -, ,$(CHECK_CPUS)))
+
+# Each check takes a database (.odb) or, where it simulates, a netlist (.v)
+SCAN_DESIGN   ?= $(CHECK_RESULTS)/6_final.odb
+POWER_DESIGN  ?= $(CHECK_RESULTS)/6_final.odb
+XCHECK_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_DB      ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_SDC     ?= $(basename $(CLOCK_DB)).sdc
+CLOCK_SPEF    ?= $(wildcard $(basename $(CLOCK_DB)).spef)
+
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: checks check-scan-flush check-power-cycle check-xcheck check-clock
+checks: check-scan-flush check-power-cycle check-xcheck check-clock
+
+# ------------------------------------------------------------------ simulations
+check-scan-flush:
+	@mkdir -p $(CHECK_WORK)
+	@set -o pipefail; CHECK_CPUS=$(CHECK_CPUS) $(CHECK_ROOT)/scripts/netlist_sim.sh scan $(SCAN_DESIGN) \
+		$(CHECK_WORK)/scan_flush 2>&1 | tee $(CHECK_WORK)/scan_flush.log
+
+check-power-cycle:
+	@mkdir -p $(CHECK_WORK)
+	@set -o pipefail; CHECK_CPUS=$(CHECK_CPUS) $(CHECK_ROOT)/scripts/netlist_sim.sh power $(POWER_DESIGN) \
+		$(CHECK_WORK)/power_cycle 2>&1 | tee $(CHECK_WORK)/power_cycle.log
+
+# scripts/xcheck.sh takes any netlist, so a database is written out first.
+check-xcheck:
+	@mkdir -p $(CHECK_WORK)/xcheck
+	@set -o pipefail; netlist=$(XCHECK_DESIGN); \
+	case "$$netlist" in \
+	*.odb) test -s "$$netlist" || { echo "XCHECK FAIL: no design $$netlist"; exit 1; }; \
+	       NETLIST_DB=$$netlist NETLIST_OUT=$(CHECK_WORK)/xcheck/netlist.v taskset -c $(CHECK_CPUS) \
+	       $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/write_netlist.tcl > $(CHECK_WORK)/xcheck/netlist.log 2>&1 || \
+	       { echo "XCHECK FAIL: netlist not written from $$netlist"; exit 1; }; \
+	       netlist=$(CHECK_WORK)/xcheck/netlist.v ;; \
+	esac; \
+	start=$$(date +%s); \
+	taskset -c $(CHECK_CPUS) $(CHECK_ROOT)/scripts/xcheck.sh $$netlist --selftest 2>&1 | tee $(CHECK_WORK)/xcheck.log && \
+	echo "XCHECK PASS on $(XCHECK_DESIGN) in $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------ clock tree
+# The same database is checked again with both limits tightened, and that
+# run must fail.
+check-clock:
+	@mkdir -p $(CHECK_WORK)
+	@start=$$(date +%s); \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+		taskset -c $(CHECK_FIRST) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
+		> $(CHECK_WORK)/check_clock.log 2>&1 & first=$$!; \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+		CLOCK_SLVT_LIMIT=0.1 CLOCK_PORT_SPREAD=0.1 \
+		taskset -c $(CHECK_SECOND) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
+		> $(CHECK_WORK)/check_clock_selftest.log 2>&1 & second=$$!; \
+	wait $$first; status=$$?; wait $$second; selftest=$$?; \
+	grep -E '^(PASS|FAIL) ' $(CHECK_WORK)/check_clock.log; \
+	grep -q '^check_clock: 0 failed' $(CHECK_WORK)/check_clock.log && [ $$status -eq 0 ] || \
+		{ echo "CLOCK FAIL on $(CLOCK_DB), see $(CHECK_WORK)/check_clock.log"; exit 1; }; \
+	if [ $$selftest -ne 0 ] && grep -q '^FAIL slvt share' $(CHECK_WORK)/check_clock_selftest.log && \
+		grep -q '^FAIL port flop arrival' $(CHECK_WORK)/check_clock_selftest.log; then \
+		echo "CLOCK selftest: tightened limits fail as they must"; \
+	else \
+		echo "CLOCK FAIL: the selftest with tightened limits did not fail"; exit 1; \
+	fi; \
+	echo "CLOCK PASS on $(CLOCK_DB) in $$(( $$(date +%s) - start )) s"

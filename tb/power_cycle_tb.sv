@@ -1,0 +1,628 @@
+// ======================================================================
+// power_cycle_tb.sv -- VDD_SW power cycle on the netlist
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module power_cycle_tb;
+
+  // ------------------------------------------------------------ ports
+  logic         clk = 0;
+  logic         pclk = 0;
+  logic         rst_n = 0;
+  logic         presetn = 0;
+  logic         in_valid = 0;
+  logic [255:0] in_data = '0;
+  logic [6:0]   in_flow = '0;
+  logic [31:0]  in_offset = '0;
+  logic [15:0]  in_length = '0;
+  logic         in_last = 0;
+  logic         out_ready = 1;
+  logic         ev_ready = 1;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic         sw_sleep_req = 0;
+  logic         sw_pwr_good = 1;
+
+  wire          in_ready;
+  wire          out_valid;
+  wire  [255:0] out_data;
+  wire  [6:0]   out_flow;
+  wire  [31:0]  out_offset;
+  wire  [15:0]  out_length;
+  wire          out_last;
+  wire          ev_valid;
+  wire  [6:0]   ev_flow;
+  wire  [3:0]   ev_code;
+  wire  [31:0]  ev_offset;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          sw_sleep_ack;
+  wire  [15:0]  scan_out;
+
+  always #0.4715 clk = ~clk;
+  always #5.0 pclk = ~pclk;
+
+  normalizer dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_data      (in_data),
+    .in_flow      (in_flow),
+    .in_offset    (in_offset),
+    .in_length    (in_length),
+    .in_last      (in_last),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_data     (out_data),
+    .out_flow     (out_flow),
+    .out_offset   (out_offset),
+    .out_length   (out_length),
+    .out_last     (out_last),
+    .ev_valid     (ev_valid),
+    .ev_ready     (ev_ready),
+    .ev_flow      (ev_flow),
+    .ev_code      (ev_code),
+    .ev_offset    (ev_offset),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .sw_sleep_req (sw_sleep_req),
+    .sw_sleep_ack (sw_sleep_ack),
+    .sw_pwr_good  (sw_pwr_good),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  `include "power_cycle.svh"
+
+  localparam logic [11:0] STATUS       = 12'h010;
+  localparam logic [11:0] COUNT_BASE   = 12'h100;
+  localparam int          FORWARDED    = 0;
+  localparam int          SEGMENTS     = 1;
+  localparam int          HELD         = 7;
+  localparam int          EARLY_DROP   = 8;
+  localparam int          RELEASED     = 9;
+  localparam int          LOST         = 10;
+  localparam int          FAULTS       = 12;
+  localparam int          GAP_LIMIT    = 16;
+
+  // ------------------------------------------------------------ results
+  int    errors = 0;
+  int    cycle = 0;
+  int    trace_file = 0;
+  string trace_name;
+
+  // A failing run stops early, because nothing after its first errors counts
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 40) $display("POWER error at cycle %0d: %s", cycle, text);
+    if (errors == 40) begin
+      if (trace_file != 0) $fclose(trace_file);
+      $display("POWER FAIL with %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  always @(posedge clk) cycle++;
+
+  // ------------------------------------------------------------ data
+  function automatic logic [7:0] byte_value(input int flow, input logic [31:0] position);
+    return position[7:0] * 8'd131 + position[15:8] * 8'd7 + position[23:16] + 8'(flow) * 8'd29;
+  endfunction
+
+  function automatic int beats_of(input logic [31:0] offset, input int length);
+    return (offset % 32 + length + 31) / 32;
+  endfunction
+
+  // ------------------------------------------------------------ ingress queue
+  int          queue_flow   [0:1023];
+  logic [31:0] queue_offset [0:1023];
+  int          queue_length [0:1023];
+  int          queue_head = 0;
+  int          queue_tail = 0;
+  int          beat = 0;
+
+  function automatic void send(input int flow, input logic [31:0] offset, input int length);
+    queue_flow[queue_tail % 1024]   = flow;
+    queue_offset[queue_tail % 1024] = offset;
+    queue_length[queue_tail % 1024] = length;
+    queue_tail++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      beat++;
+      if (beat == beats_of(queue_offset[queue_head % 1024], queue_length[queue_head % 1024])) begin
+        beat = 0;
+        queue_head++;
+      end
+    end
+    #0.1;
+    if (queue_head != queue_tail) begin
+      int          flow;
+      logic [31:0] offset;
+      int          length;
+      logic [31:0] granule;
+      flow    = queue_flow[queue_head % 1024];
+      offset  = queue_offset[queue_head % 1024];
+      length  = queue_length[queue_head % 1024];
+      granule = offset / 32 + beat;
+      for (int lane = 0; lane < 32; lane++) in_data[8 * lane +: 8] = byte_value(flow, granule * 32 + lane);
+      in_valid  = 1;
+      in_flow   = 7'(flow);
+      in_offset = offset;
+      in_length = 16'(length);
+      in_last   = beat == beats_of(offset, length) - 1;
+    end
+    else begin
+      in_valid = 0;
+    end
+  end
+
+  // ------------------------------------------------------------ expected egress
+  logic [31:0] expect_offset  [0:15][0:255];
+  int          expect_length  [0:15][0:255];
+  bit          expect_release [0:15][0:255];
+  int          expect_head    [0:15];
+  int          expect_tail    [0:15];
+  int          outstanding = 0;
+
+  function automatic void expect_segment(input int flow, input logic [31:0] offset, input int length,
+                                         input bit released);
+    expect_offset[flow][expect_tail[flow] % 256]  = offset;
+    expect_length[flow][expect_tail[flow] % 256]  = length;
+    expect_release[flow][expect_tail[flow] % 256] = released;
+    expect_tail[flow]++;
+    outstanding++;
+  endfunction
+
+  initial begin
+    for (int flow = 0; flow < 16; flow++) begin
+      expect_head[flow] = 0;
+      expect_tail[flow] = 0;
+    end
+  end
+
+  // ------------------------------------------------------------ egress check
+  bit          in_segment = 0;
+  int          segment_flow;
+  logic [31:0] segment_offset;
+  int          segment_length;
+  bit          segment_release;
+  int          segment_beat;
+  int          forwarded_beats = 0;
+  int          forwarded_segments = 0;
+  int          released_beats = 0;
+  int          window_beats = 0;
+  bit          window = 0;
+
+  always @(posedge clk) begin
+    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+      if (window) window_beats++;
+      if (!in_segment) begin
+        segment_flow = out_flow;
+        if (segment_flow >= 16 || expect_head[segment_flow] == expect_tail[segment_flow]) begin
+          fail($sformatf("unexpected egress segment: flow %0d offset %0d length %0d", out_flow, out_offset, out_length));
+          segment_offset  = out_offset;
+          segment_length  = out_length;
+          segment_release = 0;
+        end
+        else begin
+          segment_offset  = expect_offset[segment_flow][expect_head[segment_flow] % 256];
+          segment_length  = expect_length[segment_flow][expect_head[segment_flow] % 256];
+          segment_release = expect_release[segment_flow][expect_head[segment_flow] % 256];
+          if (out_offset !== segment_offset || out_length !== 16'(segment_length))
+            fail($sformatf("flow %0d egress out of order: offset %0d length %0d, expected offset %0d length %0d",
+                           segment_flow, out_offset, out_length, segment_offset, segment_length));
+        end
+        in_segment   = 1;
+        segment_beat = 0;
+      end
+      else if (out_flow !== 7'(segment_flow) || out_offset !== segment_offset) begin
+        fail($sformatf("egress sideband changes inside a segment of flow %0d", segment_flow));
+      end
+
+      for (int lane = 0; lane < 32; lane++) begin
+        logic [31:0] position;
+        logic [7:0]  wanted;
+        position = (segment_offset / 32 + segment_beat) * 32 + lane;
+        wanted   = (position >= segment_offset && position < segment_offset + segment_length) ?
+                   byte_value(segment_flow, position) : 8'd0;
+        if (out_data[8 * lane +: 8] !== wanted) begin
+          fail($sformatf("flow %0d offset %0d beat %0d lane %0d: data %h, expected %h",
+                         segment_flow, segment_offset, segment_beat, lane, out_data[8 * lane +: 8], wanted));
+          break;
+        end
+      end
+
+      if (out_last !== (segment_beat == beats_of(segment_offset, segment_length) - 1))
+        fail($sformatf("flow %0d offset %0d: out_last %b at beat %0d", segment_flow, segment_offset, out_last, segment_beat));
+      segment_beat++;
+      if (segment_release) released_beats++;
+      else                 forwarded_beats++;
+
+      if (out_last === 1'b1) begin
+        in_segment = 0;
+        if (!segment_release) forwarded_segments++;
+        if (segment_flow < 16 && expect_head[segment_flow] != expect_tail[segment_flow]) begin
+          expect_head[segment_flow]++;
+          outstanding--;
+        end
+      end
+    end
+  end
+
+  // Longest egress pause while traffic is outstanding, around the power cycles
+  int gap = 0;
+  int longest_gap = 0;
+
+  always @(posedge clk) begin
+    if (out_valid === 1'b1 && out_ready === 1'b1) gap = 0;
+    else if (outstanding > 0) gap++;
+    if (window && gap > longest_gap) longest_gap = gap;
+  end
+
+  // ------------------------------------------------------------ events
+  logic [3:0]  event_code   [0:31];
+  logic [6:0]  event_flow   [0:31];
+  logic [31:0] event_offset [0:31];
+  int          events_expected = 0;
+  int          events_seen = 0;
+
+  function automatic void expect_event(input logic [3:0] code, input logic [6:0] flow, input logic [31:0] offset);
+    event_code[events_expected]   = code;
+    event_flow[events_expected]   = flow;
+    event_offset[events_expected] = offset;
+    events_expected++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ev_valid === 1'b1 && ev_ready === 1'b1) begin
+      if (events_seen >= events_expected)
+        fail($sformatf("unexpected event: code %0d flow %0d offset %0d", ev_code, ev_flow, ev_offset));
+      else if (ev_code !== event_code[events_seen] || ev_flow !== event_flow[events_seen] ||
+               ev_offset !== event_offset[events_seen])
+        fail($sformatf("event %0d: code %0d flow %0d offset %0d, expected code %0d flow %0d offset %0d",
+                       events_seen, ev_code, ev_flow, ev_offset, event_code[events_seen],
+                       event_flow[events_seen], event_offset[events_seen]));
+      events_seen++;
+    end
+  end
+
+  // ------------------------------------------------------------ unknown values
+  // Icarus's $isunknown misreads some concatenations, so reduction XOR is used.
+  // Controls must be known on every cycle and payloads whenever they are
+  // valid. While the clamps are closed, every output and every always-on
+  // flop is also traced, and the trace is compared after the run with one
+  // in which the rail stayed on, so any difference came through a clamp.
+  bit                         check_ports = 0;
+  bit                         check_domain = 0;
+  logic [ALWAYS_ON_FLOPS-1:0] always_on_now;
+  logic [CLAMPS-1:0]          clamps_now;
+  int                         port_unknown = 0;
+  int                         clamp_unknown = 0;
+  int                         checked_cycles = 0;
+
+  initial if ($value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+
+  always @(negedge clk) begin
+    if (check_ports) begin
+      bit control_unknown;
+      bit payload_unknown;
+      control_unknown = (^{in_ready, out_valid, ev_valid, sw_sleep_ack, apb_pready, apb_pslverr} === 1'bx);
+      payload_unknown = (out_valid === 1'b1) ? (^{out_data, out_flow, out_offset, out_length, out_last} === 1'bx) : 1'b0;
+      if (ev_valid === 1'b1 && (^{ev_flow, ev_code, ev_offset} === 1'bx)) payload_unknown = 1;
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && (^(apb_prdata) === 1'bx)) payload_unknown = 1;
+      if (control_unknown || payload_unknown) begin
+        port_unknown++;
+        if (port_unknown <= 5)
+          fail($sformatf("unknown output: in_ready %b out_valid %b out_last %b ev_valid %b ev_code %b sw_sleep_ack %b apb_pready %b apb_pslverr %b",
+                         in_ready, out_valid, out_last, ev_valid, ev_code, sw_sleep_ack, apb_pready, apb_pslverr));
+      end
+    end
+    if (check_domain && sw_pwr_good === 1'b0 && `CLAMP_ENABLE_N !== 1'b0)
+      fail($sformatf("clamp enable_n is %b while the rail is off", `CLAMP_ENABLE_N));
+    if (check_domain && `CLAMP_ENABLE_N !== 1'b1) begin
+      checked_cycles++;
+      read_clamps(clamps_now);
+      if (clamps_now !== '0) begin
+        clamp_unknown++;
+        if (clamp_unknown <= 3) begin
+          for (int index = 0; index < CLAMPS; index++)
+            if (clamps_now[index] !== 1'b0) begin
+              fail($sformatf("clamp %0d output is %b while the domain is off", index, clamps_now[index]));
+              break;
+            end
+        end
+      end
+      read_always_on(always_on_now);
+      if (trace_file != 0)
+        $fdisplay(trace_file, "%0d %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b", cycle,
+                  in_ready, out_valid, out_data, out_flow, out_offset, out_length, out_last,
+                  ev_valid, ev_flow, ev_code, ev_offset, apb_prdata, apb_pready, apb_pslverr,
+                  sw_sleep_ack, scan_out, always_on_now);
+    end
+  end
+
+  // ------------------------------------------------------------ APB
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    int waits;
+    @(negedge pclk);
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_paddr   = address;
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 40) begin
+        fail($sformatf("APB read of 0x%03h does not complete", address));
+        break;
+      end
+    end
+    data = apb_prdata;
+    if (apb_pslverr !== 1'b0) fail($sformatf("APB read of 0x%03h ends with pslverr %b", address, apb_pslverr));
+    #1;
+    apb_psel    = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic expect_counter(input int index, input int expected, input string name);
+    logic [31:0] value;
+    apb_read(COUNT_BASE + 12'(4 * index), value);
+    $display("POWER counter %-2d %-24s %6d, expected %6d", index, name, value, expected);
+    if (value !== expected) fail($sformatf("counter %0d (%s) reads %0d, expected %0d", index, name, value, expected));
+  endtask
+
+  // ------------------------------------------------------------ waits
+  task automatic wait_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (in_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail("in_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ack(input logic level, input int limit);
+    int waited;
+    waited = 0;
+    while (sw_sleep_ack !== level) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("sw_sleep_ack never reached %b", level));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_clamps_open(input int limit);
+    int waited;
+    waited = 0;
+    while (`CLAMP_ENABLE_N !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail("the clamps never opened");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while (outstanding > 0 || queue_head != queue_tail) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%0d expected egress segments never left", outstanding));
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ in-order traffic
+  bit          background = 0;
+  logic [31:0] next_offset [2:5];
+  int          lengths [0:5];
+  int          background_count = 0;
+
+  always @(posedge clk) begin
+    if (background && queue_tail - queue_head < 3) begin
+      int flow;
+      int length;
+      flow   = 2 + background_count % 4;
+      length = lengths[(background_count / 4) % 6];
+      send(flow, next_offset[flow], length);
+      expect_segment(flow, next_offset[flow], length, 0);
+      next_offset[flow] += length;
+      background_count++;
+    end
+  end
+
+  // One early piece held, then its gap filled: both leave in order
+  task automatic hold_and_release(input int flow, input logic [31:0] gap, input int length);
+    send(flow, gap, length);
+    repeat (60) @(posedge clk);
+    send(flow, 0, gap);
+    expect_segment(flow, 0, gap, 0);
+    expect_segment(flow, gap, length, 1);
+  endtask
+
+  // ------------------------------------------------------------ power cycles
+  task automatic rail_fall();
+    @(negedge clk);
+    #0.1;
+    sw_pwr_good = 0;
+    if (!$test$plusargs("rail_kept")) rail_off();
+    if ($test$plusargs("broken_clamp")) begin
+      force `BROKEN_CLAMP = 1'bx;
+      $display("POWER selftest: one clamp output forced unknown while the rail is off");
+    end
+    check_domain = 1;
+  endtask
+
+  task automatic rail_rise();
+    @(negedge clk);
+    #0.1;
+    sw_pwr_good = 1;
+    if (!$test$plusargs("rail_kept")) rail_on();
+    if ($test$plusargs("broken_clamp")) release `BROKEN_CLAMP;
+  endtask
+
+  // ------------------------------------------------------------ sequence
+  int held = 0;
+  int early_dropped = 0;
+  int lost = 0;
+  int faults = 0;
+
+  initial begin
+    for (int flow = 2; flow <= 5; flow++) next_offset[flow] = 0;
+    lengths[0] = 37;
+    lengths[1] = 64;
+    lengths[2] = 100;
+    lengths[3] = 128;
+    lengths[4] = 45;
+    lengths[5] = 96;
+
+    #50;
+    rst_n   = 1;
+    presetn = 1;
+    wait_ready(400);
+    wait_ack(1'b0, 800);
+    repeat (10) @(posedge clk);
+    check_ports = 1;
+
+    // Holding with the rail on
+    hold_and_release(1, 128, 64);
+    held++;
+    send(9, 256, 64);
+    held++;
+    repeat (60) @(posedge clk);
+    wait_drained(2000);
+    $display("POWER holding before the power cycles: %0d segments out, %0d released beats", forwarded_segments, released_beats);
+
+    // Requested power-down in mid-traffic
+    background = 1;
+    window     = 1;
+    repeat (200) @(posedge clk);
+    sw_sleep_req = 1;
+    lost++;
+    expect_event(4'd6, 7'd0, 32'd1);
+    wait_ack(1'b1, 600);
+    repeat (20) @(posedge clk);
+    rail_fall();
+    $display("POWER rail off at cycle %0d (requested)", cycle);
+    repeat (40) @(posedge clk);
+    send(7, 4096, 64);
+    expect_event(4'd5, 7'd7, 32'd4096);
+    early_dropped++;
+    repeat (40) @(posedge clk);
+    send(7, 8192 + 7, 40);
+    expect_event(4'd5, 7'd7, 32'd8192 + 7);
+    early_dropped++;
+    repeat (220) @(posedge clk);
+
+    // Restore by the power-up sequence
+    rail_rise();
+    $display("POWER rail on at cycle %0d", cycle);
+    repeat (30) @(posedge clk);
+    sw_sleep_req = 0;
+    wait_clamps_open(600);
+    check_domain = 0;
+    wait_ack(1'b0, 600);
+    $display("POWER domain on at cycle %0d, %0d checked cycles so far", cycle, checked_cycles);
+
+    // Holding resumes, and the piece lost at power-down stays lost
+    hold_and_release(8, 64, 96);
+    held++;
+    send(9, 0, 320);
+    expect_segment(9, 0, 320, 0);
+    repeat (100) @(posedge clk);
+
+    // Unrequested fall of the rail with a piece held
+    send(10, 512, 64);
+    held++;
+    repeat (80) @(posedge clk);
+    rail_fall();
+    $display("POWER rail off at cycle %0d (fault)", cycle);
+    lost++;
+    faults++;
+    expect_event(4'd7, 7'd0, 32'd1);
+    repeat (60) @(posedge clk);
+    send(7, 12288, 64);
+    expect_event(4'd5, 7'd7, 32'd12288);
+    early_dropped++;
+    repeat (140) @(posedge clk);
+    rail_rise();
+    wait_clamps_open(600);
+    check_domain = 0;
+    wait_ack(1'b0, 600);
+    $display("POWER domain on at cycle %0d, %0d checked cycles", cycle, checked_cycles);
+
+    send(10, 0, 64);
+    expect_segment(10, 0, 64, 0);
+    hold_and_release(11, 64, 64);
+    held++;
+    repeat (100) @(posedge clk);
+    window     = 0;
+    background = 0;
+    wait_drained(3000);
+    repeat (50) @(posedge clk);
+
+    // Counters and events
+    expect_counter(FORWARDED, forwarded_beats, "forwarded beats");
+    expect_counter(SEGMENTS, forwarded_segments, "forwarded segments");
+    expect_counter(HELD, held, "early segments held");
+    expect_counter(EARLY_DROP, early_dropped, "early segments dropped");
+    expect_counter(RELEASED, released_beats, "released beats");
+    expect_counter(LOST, lost, "pieces lost");
+    expect_counter(FAULTS, faults, "power faults");
+    if (events_seen != events_expected)
+      fail($sformatf("%0d events seen, %0d expected", events_seen, events_expected));
+    if (window_beats == 0) fail("no egress beat during the power cycles");
+    if (longest_gap > GAP_LIMIT)
+      fail($sformatf("egress paused %0d cycles with traffic outstanding, limit %0d", longest_gap, GAP_LIMIT));
+
+    $display("POWER %0d in-order segments on flows 2 to 5, %0d egress beats in the power-cycle window, longest pause %0d cycles",
+             background_count, window_beats, longest_gap);
+    $display("POWER %0d cycles with the clamps closed: clamp outputs not 0 in %0d, outputs unknown in %0d cycles",
+             checked_cycles, clamp_unknown, port_unknown);
+    if (trace_file != 0) $fclose(trace_file);
+    if (errors == 0) $display("POWER PASS after %0d cycles", cycle);
+    else             $display("POWER FAIL with %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("POWER FAIL time-out at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule
