@@ -131,49 +131,56 @@ foreach clock {clk pclk} {
 }
 
 # ------------------------------------------------------------------ port flops
-# An output port's flop is found behind buffers and inverters. An input
-# port's flops are the first ones its fanout reaches, through at most three
-# cells, because in_valid meets in_ready in a gate before its flop.
+# A port's flops are found behind buffers and inverters, hold buffers
+# included. An input port may also pass one gate, because in_valid meets
+# in_ready in a gate before its flop.
 proc is_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-proc output_port_flop {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc output_port_flops {net} {
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} { return {} }
     if {[is_flop $driver]} { return [list [$driver getName]] }
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return {} }
+    if {![is_buffer $driver]} { return {} }
     set net [[$driver findITerm A] getNet]
   }
   return {}
 }
 
 proc input_port_flops {net} {
-  set frontier [list $net]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set flops {}
+  set flops {}
+  set frontier [list [list $net 0]]
+  for {set step 0} {$step < 32 && [llength $frontier]} {incr step} {
     set next {}
-    foreach net $frontier {
+    foreach entry $frontier {
+      lassign $entry net gates
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_flop $inst]} {
           if {[[$iterm getMTerm] getName] eq "D"} { lappend flops [$inst getName] }
-        } elseif {![[$inst getMaster] isBlock]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set passed [expr {$gates + ![is_buffer $inst]}]
+        if {$passed > 1} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [list [$output getNet] $passed] }
         }
       }
     }
-    if {[llength $flops]} { return $flops }
     set frontier [lsort -unique $next]
   }
-  return {}
+  return [lsort -unique $flops]
 }
 
 set port_flops {}
@@ -184,7 +191,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     set flops [input_port_flops [$bterm getNet]]
   } else {
-    set flops [output_port_flop [$bterm getNet]]
+    set flops [output_port_flops [$bterm getNet]]
   }
   set known {}
   foreach flop $flops {

@@ -490,6 +490,13 @@ def write_power(design, report_path, include_path):
     for cell in switched_flops + always_on_flops:
         cell["output"] = "QN" if "QN" in cell["pins"] else "Q"
     crossing = [(index, cell) for index, cell in clamps if cell["enable_passes"]]
+    clamp_ids = {id(cell) for _, cell in clamps}
+    leaving = []
+    for cell in switched_cells:
+        loads = [load for pin in cell["pins"] if pin in OUTPUT_PINS for net in cell["pins"][pin]
+                 for load, _, _ in design.loads.get(net, []) if not is_switched(load) and id(load) not in clamp_ids]
+        if loads:
+            leaving.append((cell, loads[0]))
 
     with open(report_path, "w") as report:
         report.write(f"switched cells   {len(switched_cells)}\n")
@@ -498,8 +505,12 @@ def write_power(design, report_path, include_path):
         report.write(f"always-on flops  {len(always_on_flops)}\n")
         report.write(f"clamps           {len(clamps)}\n")
         report.write(f"clamp enables through u_switched cells: {len(crossing)}\n")
-        for index, cell in crossing[:10]:
+        for index, cell in crossing:
             report.write(f"  clamp {index} enable passes {', '.join(cell['enable_passes'])}\n")
+        report.write(f"u_switched cells driving always-on cells other than clamps: {len(leaving)}\n")
+        leaving.sort(key=lambda entry: "clk" not in entry[0]["path"][-1])
+        for cell, load in leaving[:5]:
+            report.write(f"  {cell['path'][-1]} drives {load['path'][-1]}\n")
         for index, cell in enumerate(always_on_flops):
             report.write(f"flop {index} {cell['path'][-1]}\n")
 

@@ -330,8 +330,7 @@ module power_cycle_tb;
       if (apb_psel && apb_penable && apb_pready === 1'b1 && (^(apb_prdata) === 1'bx)) payload_unknown = 1;
       if (control_unknown || payload_unknown) begin
         port_unknown++;
-        if (port_unknown <= 5)
-          fail($sformatf("unknown output: in_ready %b out_valid %b out_last %b ev_valid %b ev_code %b sw_sleep_ack %b apb_pready %b apb_pslverr %b",
+        fail($sformatf("unknown output: in_ready %b out_valid %b out_last %b ev_valid %b ev_code %b sw_sleep_ack %b apb_pready %b apb_pslverr %b",
                          in_ready, out_valid, out_last, ev_valid, ev_code, sw_sleep_ack, apb_pready, apb_pslverr));
       end
     end
@@ -342,13 +341,11 @@ module power_cycle_tb;
       read_clamps(clamps_now);
       if (clamps_now !== '0) begin
         clamp_unknown++;
-        if (clamp_unknown <= 3) begin
-          for (int index = 0; index < CLAMPS; index++)
-            if (clamps_now[index] !== 1'b0) begin
-              fail($sformatf("clamp %0d output is %b while the domain is off", index, clamps_now[index]));
-              break;
-            end
-        end
+        for (int index = 0; index < CLAMPS; index++)
+          if (clamps_now[index] !== 1'b0) begin
+            fail($sformatf("clamp %0d output is %b while the domain is off", index, clamps_now[index]));
+            break;
+          end
       end
       read_always_on(always_on_now);
       if (trace_file != 0)
@@ -517,6 +514,7 @@ module power_cycle_tb;
     wait_ack(1'b0, 800);
     repeat (10) @(posedge clk);
     check_ports = 1;
+    $display("POWER domain on after reset at cycle %0d", cycle);
 
     // Holding with the rail on
     hold_and_release(1, 128, 64);
@@ -532,6 +530,7 @@ module power_cycle_tb;
     window     = 1;
     repeat (200) @(posedge clk);
     sw_sleep_req = 1;
+    $display("POWER sw_sleep_req rises at cycle %0d", cycle);
     lost++;
     expect_event(4'd6, 7'd0, 32'd1);
     wait_ack(1'b1, 600);
@@ -553,6 +552,7 @@ module power_cycle_tb;
     $display("POWER rail on at cycle %0d", cycle);
     repeat (30) @(posedge clk);
     sw_sleep_req = 0;
+    $display("POWER sw_sleep_req falls at cycle %0d", cycle);
     wait_clamps_open(600);
     check_domain = 0;
     wait_ack(1'b0, 600);

@@ -135,6 +135,7 @@ module scan_flush_tb;
 
       if (`CLAMP_ENABLE_N !== 1'b1) begin
         clamps_closed++;
+        errors++;
         if (clamps_closed <= 3)
           $display("SCAN error: clamps closed (enable_n %b) after %0d shifts, clamp-enable flop QN %b",
                    `CLAMP_ENABLE_N, step, `CLAMP_FLOP_QN);
@@ -164,7 +165,6 @@ module scan_flush_tb;
       $display("SCAN error: the clamp-enable flop did not hold each value while the VDD_SW chains shifted");
     end
     if (clamps_closed > 0) begin
-      errors++;
       $display("SCAN error: clamps closed in %0d of %0d shift cycles", clamps_closed, cycles);
     end
     if (LEFT_OUT != 0) begin

@@ -1,0 +1,223 @@
+.. ======================================================================
+.. netlist_checks.rst -- netlist simulations and clock tree checks
+.. ======================================================================
+
+Fragment Normalizer Netlist Checks
+==================================
+
+1 Checks
+--------
+
+Four checks of the project cover what the sign-off command does not: a scan
+shift through every chain, the VDD_SW power cycle on a netlist, the four-state
+reset check on a netlist, and the utilization, SLVT share and clock tree of a
+placed or clock-tree database. Each runs from ``scripts/checks.mk`` on a design
+named by a make variable, so that it can be pointed at any stage of the flow and
+at the final routed database.
+
+The targets and their variables are listed below. Every variable defaults to
+``6_final.odb`` (and its ``.sdc``) in the flow's results folder.
+
+.. table:: Targets
+
+   ================== ============================ ==============================================
+   Target             Variables                    Runs
+   ================== ============================ ==============================================
+   check-scan-flush   ``SCAN_DESIGN``              ``scripts/netlist_sim.sh scan``
+   check-power-cycle  ``POWER_DESIGN``             ``scripts/netlist_sim.sh power``
+   check-xcheck       ``XCHECK_DESIGN``            ``scripts/xcheck.sh NETLIST --selftest``
+   check-clock        ``CLOCK_DB``, ``CLOCK_SDC``, ``scripts/check_clock.tcl``, twice
+                      ``CLOCK_SPEF``
+   ================== ============================ ==============================================
+
+A design is either a netlist (``.v``) or a database (``.odb``). From a
+database, ``scripts/write_netlist.tcl`` writes the netlist with OpenROAD and
+leaves out taps, fillers and decaps, which have no function. The checks run on
+the cores in ``CHECK_CPUS`` (``13-14``), two simulations at a time, and write
+into ``build/checks``. A check fails when a file, tool or section is missing,
+when a line of a report cannot be parsed, when a run times out
+(``CHECK_TIMEOUT``, 1200 s) and when its failing input does not fail.
+
+2 Simulation models
+-------------------
+
+The simulations run in Icarus Verilog, four-state, without delays.
+``scripts/sim_cells.py`` builds the cell models in the work folder from the
+kit's RVT models, with renamed copies for the LVT and SLVT cells, and the SRAM
+macros use the project's models (``models/``). Because the kit's models have no
+delays, a flop behind a deeper clock branch would sample the new value of a
+flop on a shallower one. The flop outputs in the built models are therefore
+delayed by 50 ps, and the clock network stays at zero delay.
+
+``scripts/netlist_index.py`` reads the netlist, flat or hierarchical, and
+writes what each testbench needs as an include file: the chains with their
+lengths and inversions, the cells of ``u_switched``, the always-on flops and
+the clamps. Instance names decide the domain, so a cell belongs to VDD_SW when
+its name starts with ``u_switched``.
+
+3 Scan shift
+------------
+
+The chains are first traced in the netlist, from ``scan_in[i]`` through
+buffers and inverters to a scan input (``SI``), from each flop's ``QN`` to the
+next, and on to ``scan_out[i]``. Each chain yields its length and its
+inversion parity (every SDFH inverts, and so may a buffer tree). Tracing fails
+when a net reaches two successors, when a chain ends at another port, when a
+scan flop is on no chain and when a chain mixes VDD and VDD_SW flops.
+
+``tb/scan_flush_tb.sv`` then holds ``scan_en`` and ``scan_mode`` at 1 and runs
+``clk`` and ``pclk`` together at 10 ns, with ``sw_pwr_good`` at 1 and both
+resets released. Every chain gets 32 bits of 0011 and then pseudo-random bits,
+for the longest chain plus at least 128 shifts. After L shifts, ``scan_out[i]``
+must carry the bit shifted in L shifts earlier, inverted by the chain's
+parity, in every cycle. The chain of the clamp-enable flop
+(``u_power.clamp_enable_q``) gets a run of 256 zeros and then 256 ones, timed
+so that the flop holds each value while the VDD_SW chains shift out checked
+data. In every shift cycle, the enable of the clamps must read open (R10).
+
+Two failing inputs run beside it and must fail. With ``+break_chain`` the scan
+input of the middle flop of chain 12 is forced to that of the flop before it,
+so the chain is one flop shorter than traced. With ``+scan_mode_low`` the
+shift runs with ``scan_mode`` at 0, so the clamps follow the shifted
+clamp-enable flop.
+
+The check does not cover capture cycles or test patterns, shift timing (the
+simulation has no delays), or a phase offset between ``clk`` and ``pclk`` in
+shift.
+
+4 VDD_SW power cycle
+--------------------
+
+``tb/power_cycle_tb.sv`` drives in-order segments on flows 2 to 5 without a
+break, and a few directed segments, through the power cycles below. Payload
+bytes are a fixed function of flow and offset.
+
+The phases of the run are listed below. Cycles are those of the run on the
+synthesized netlist.
+
+.. table:: Phases
+
+   ===== ================================= ===================================================
+   Cycle Phase                             Traffic and expected outcome
+   ===== ================================= ===================================================
+   60    rail on after reset               flow 1 holds 128 to 191, gap fill 0 to 127, both
+                                           leave in order; flow 9 holds 256 to 319
+   348   ``sw_sleep_req`` rises            flow 9's piece is lost (counter 10, event 6)
+   548   rail off after ``sw_sleep_ack``   two early segments of flow 7 are dropped (counter
+                                           8, event 5)
+   848   rail on, ``sw_sleep_req`` falls   power-up by the sequence of the Interface document,
+         30 cycles later                   section 8
+   903   domain on                         flow 8 holds 64 to 159 and is released after its
+                                           gap fill, flow 9 from 0 forwards whole
+   1143  rail off, ``sw_sleep_req`` low    power fault: flow 10's piece is lost, counter 12,
+                                           event 7, one early segment dropped
+   1368  domain on                         flow 10 forwards, flow 11 holds and is released
+   ===== ================================= ===================================================
+
+When the rail falls, the output of every cell of ``u_switched`` and every clamp
+input from it is forced to X. When it rises, the forces are released, and
+every flop and memory word of the domain is made unknown (through the flops'
+timing-check notifier), so the domain must come up from its reset alone.
+
+The run checks the following:
+
+- control outputs are known in every cycle, and payloads whenever they are
+  valid,
+- every clamp output is 0 while the clamps are closed, and the clamps are
+  closed while the rail is off,
+- every egress segment is the next one expected of its flow, with its data,
+  zero lanes and ``out_last``,
+- the longest pause of egress with segments outstanding is at most 16 cycles
+  during the power cycles,
+- the events arrive in the expected order with their codes, flows and offsets,
+- counters 0, 1, 7, 8, 9, 10 and 12, read over the APB, equal the testbench's
+  counts.
+
+While the clamps are closed, every output and every always-on flop is traced.
+The same testbench runs again with the rail kept on (``+rail_kept``), and
+``scripts/trace_compare.py`` requires both traces to be equal bit for bit. Any
+difference, X or not, came from the domain past the clamps.
+
+The failing input ``+broken_clamp`` forces the output of clamp 530
+(``answer_valid``) to X while the rail is off. It must fail both the run and
+the trace comparison.
+
+The check does not cover the rail's ramp or any analog effect, BIST or a flow
+command during a power cycle, overlapping or corrupted traffic during a cycle,
+or more than one random sequence. The domain is found by instance name, so a
+cell that the flow placed on VDD_SW under another name is not forced.
+
+5 Four-state reset
+------------------
+
+``scripts/xcheck.sh`` is unchanged. It takes any netlist, so
+``check-xcheck`` writes the netlist from a database first and runs the script
+with ``--selftest``, whose run with the resets held unknown must fail.
+
+6 Clock tree, utilization and SLVT share
+----------------------------------------
+
+``scripts/check_clock.tcl`` reads the database, the slow-corner libraries
+(SS, LVT, RVT and SLVT, and the two macros) and the constraints, propagates
+the clocks and estimates the parasitics from placement, or reads
+``CLOCK_SPEF`` when it is set. Its figures and limits are listed below.
+
+.. table:: Clock checks
+
+   ================== ============================================== ===============
+   Figure             Measured as                                    Limit
+   ================== ============================================== ===============
+   utilization        cells with taps and macros over the core area  below 100%
+   SLVT share         SLVT cells over LVT, RVT and SLVT cells        32%
+   clock pins         register and macro clock pins on exactly one   every pin
+                      of ``clk`` and ``pclk``
+   insertion delay    latest arrival at those pins, min, mean, max   reported
+   skew               latest minus earliest arrival, per clock       reported
+   port flops         flops of every ``in_*``, ``out_*`` and ``ev_*`` 30 ps
+                      port, each within the limit of their mean
+   ================== ============================================== ===============
+
+A port's flops are found behind buffers and inverters, hold buffers included,
+and an input port may pass one gate (``in_valid`` meets ``in_ready`` before its
+flop). ``out_ready`` and ``ev_ready`` drive load enables and have no flop. A
+port without a flop fails the check. The same database is checked a second
+time with both limits at 0.1, and that run must fail. The sign-off command
+checks the skew at the port registers on the signed-off database, so the
+figure here serves the stages before it.
+
+7 Results
+---------
+
+The results below were obtained on the databases of the flow that were
+available, with the commands of section 1.
+
+.. table:: Results
+
+   ================== ==================== ====== ==================================================== =====
+   Target             Design               Result Figures                                              Time
+   ================== ==================== ====== ==================================================== =====
+   check-power-cycle  1_2_yosys.v          pass   1,966 cycles, 566 with the clamps closed, traces      303 s
+                                                  equal, counters 0, 1, 7, 8, 9, 10, 12 as expected,
+                                                  longest egress pause 10 cycles
+   check-power-cycle  3_3_place_gp.odb     fail   clamp 189 output X with the rail off, X on out_data   181 s
+                                                  and ``scan_out[14:12]``
+   check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        365 s
+                                                  shifts, clamps open in every cycle
+   check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion       40 s
+                                                  399 to 585 ps, skew 186 ps, port flops 60.2 ps from
+                                                  their mean (671 flops)
+   ================== ==================== ====== ==================================================== =====
+
+The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
+12, ``+scan_mode_low`` on the first shift, ``+broken_clamp`` at the first cycle
+with the rail off, and the tightened clock limits on SLVT share and port
+flops.
+
+Two faults of the placed design were found. The placement's repair buffers
+``u_switched/place14725`` and ``u_switched/place14726`` drive the enables of 14
+clamps (189, 195 and 12 more) from inside the VDD_SW region, so those clamps
+float when the rail is off. Their placement in the region comes from the
+adoption of repair cells into the domain. In addition, ``scan_out[14:12]`` are
+driven straight from VDD_SW flops without a clamp, so they are unknown in
+functional mode with the rail off. The power-cycle check fails on both, and
+both remain open.
