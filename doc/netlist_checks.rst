@@ -100,17 +100,18 @@ synthesized netlist.
    ===== ================================= ===================================================
    Cycle Phase                             Traffic and expected outcome
    ===== ================================= ===================================================
-   60    rail on after reset               flow 1 holds 128 to 191, gap fill 0 to 127, both
-                                           leave in order; flow 9 holds 256 to 319
-   348   ``sw_sleep_req`` rises            flow 9's piece is lost (counter 10, event 6)
+   195   domain on after reset             flow 1 holds 128 to 191, its gap fill 0 to 127
+                                           releases it in order, flow 9 holds 256 to 319
+   515   ``sw_sleep_req`` rises            flow 9's piece is lost (counter 10, event 6)
    548   rail off after ``sw_sleep_ack``   two early segments of flow 7 are dropped (counter
                                            8, event 5)
-   848   rail on, ``sw_sleep_req`` falls   power-up by the sequence of the Interface document,
-         30 cycles later                   section 8
+   848   rail on                           forces released, domain state unknown
+   878   ``sw_sleep_req`` falls            power-up by the sequence of the Interface
+                                           document, section 8
    903   domain on                         flow 8 holds 64 to 159 and is released after its
                                            gap fill, flow 9 from 0 forwards whole
-   1143  rail off, ``sw_sleep_req`` low    power fault: flow 10's piece is lost, counter 12,
-                                           event 7, one early segment dropped
+   1143  rail off, ``sw_sleep_req`` low    power fault: flow 10's piece is lost (counter 10,
+                                           counter 12, event 7), one early segment dropped
    1368  domain on                         flow 10 forwards, flow 11 holds and is released
    ===== ================================= ===================================================
 
@@ -189,35 +190,45 @@ figure here serves the stages before it.
 ---------
 
 The results below were obtained on the databases of the flow that were
-available, with the commands of section 1.
+available, with the targets of section 1. Times include writing the netlist
+and every run of the target.
 
 .. table:: Results
 
    ================== ==================== ====== ==================================================== =====
    Target             Design               Result Figures                                              Time
    ================== ==================== ====== ==================================================== =====
-   check-power-cycle  1_2_yosys.v          pass   1,966 cycles, 566 with the clamps closed, traces      303 s
-                                                  equal, counters 0, 1, 7, 8, 9, 10, 12 as expected,
-                                                  longest egress pause 10 cycles
-   check-power-cycle  3_3_place_gp.odb     fail   clamp 189 output X with the rail off, X on out_data   181 s
-                                                  and ``scan_out[14:12]``
+   check-power-cycle  1_2_yosys.v          pass   1,966 cycles, 566 with the clamps closed, traces      238 s
+                                                  equal, counters as expected, longest egress pause
+                                                  10 cycles
+   check-power-cycle  3_3_place_gp.odb     fail   clamp 189 output X with the rail off, then X on       146 s
+                                                  ``out_data`` and ``scan_out[14:11]``
+   check-power-cycle  4_cts.odb            fail   ``in_ready`` and ``out_valid`` X from the first cycle 282 s
+                                                  with the rail off
    check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        365 s
-                                                  shifts, clamps open in every cycle
-   check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion       40 s
-                                                  399 to 585 ps, skew 186 ps, port flops 60.2 ps from
-                                                  their mean (671 flops)
+                                                  shifts, clamps open in every shift
+   check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb                               251 s
+   check-xcheck       1_2_yosys.v          pass   no unknown control output after reset (698 cycles)   33 s
+   check-xcheck       4_cts.odb            pass   as on 1_2_yosys.v                                    74 s
+   check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion     40 s
+                                                  399 to 585 ps, skew 186 ps, ``pclk`` insertion 111
+                                                  to 114 ps, port flops up to 60.2 ps from their
+                                                  mean (671 flops)
    ================== ==================== ====== ==================================================== =====
 
 The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
 12, ``+scan_mode_low`` on the first shift, ``+broken_clamp`` at the first cycle
-with the rail off, and the tightened clock limits on SLVT share and port
-flops.
+with the rail off, the resets held unknown in ``xcheck.sh --selftest``, and the
+tightened limits on SLVT share and port flops.
 
-Two faults of the placed design were found. The placement's repair buffers
-``u_switched/place14725`` and ``u_switched/place14726`` drive the enables of 14
-clamps (189, 195 and 12 more) from inside the VDD_SW region, so those clamps
-float when the rail is off. Their placement in the region comes from the
-adoption of repair cells into the domain. In addition, ``scan_out[14:12]`` are
-driven straight from VDD_SW flops without a clamp, so they are unknown in
-functional mode with the rail off. The power-cycle check fails on both, and
-both remain open.
+The power-cycle failures come from the flow, which moves repair and clock
+buffers into the domain. Its repair buffers ``u_switched/place14725`` and
+``u_switched/place14726`` stand in the VDD_SW region and drive the enables of
+12 clamps (189, 195, 203 to 205, 212, 213, 215, 219 to 221 and 224), so those
+clamps float when the rail is off. After the clock tree, the region also holds
+the root buffers of the ``clk`` tree (``u_switched/clkbuf_0_clk`` and
+``u_switched/clkbuf_0_clk_regs``), so the always-on flops behind them lose
+their clock with the rail. In all, 113 cells of the domain drive always-on cells other than
+clamps in ``4_cts.odb`` (57 in ``3_3_place_gp.odb``). In addition,
+``scan_out[14:12]`` are driven straight from VDD_SW flops without a clamp, so
+they are unknown in functional mode with the rail off. These faults are open.
