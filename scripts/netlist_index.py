@@ -53,7 +53,6 @@ def tokenize(text):
 class Module:
     def __init__(self, name):
         self.name = name
-        self.ports = []
         self.ranges = {}
         self.instances = []
         self.assigns = []
@@ -92,9 +91,7 @@ class Parser:
         module = Module(self.take()[1])
         self.take("(")
         while self.peek()[1] != ")":
-            kind, value = self.take()
-            if kind == "name" and value not in ("input", "output", "inout", "wire"):
-                module.ports.append(value)
+            self.take()
         self.take(")")
         self.take(";")
         while True:
@@ -250,8 +247,8 @@ class Design:
         second = self.find(second)
         if first == second:
             return
-        # constants and top-level names stay the representative
-        if second.startswith("const") or "/" not in second and "/" in first:
+        # a constant stays the representative
+        if second.startswith("const"):
             first, second = second, first
         self.parent[second] = first
 

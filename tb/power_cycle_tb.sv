@@ -305,11 +305,12 @@ module power_cycle_tb;
   end
 
   // ------------------------------------------------------------ unknown values
-  // Icarus's $isunknown misreads some concatenations, so reduction XOR is used.
   // Controls must be known on every cycle and payloads whenever they are
   // valid. While the clamps are closed, every output and every always-on
   // flop is also traced, and the trace is compared after the run with one
   // in which the rail stayed on, so any difference came through a clamp.
+  // Icarus's $isunknown misreads some concatenations, so reduction XOR is
+  // used instead.
   bit                         check_ports = 0;
   bit                         check_domain = 0;
   logic [ALWAYS_ON_FLOPS-1:0] always_on_now;
