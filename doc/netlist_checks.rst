@@ -135,7 +135,8 @@ The run checks the following:
   counts.
 
 While the clamps are closed, every output and every always-on flop is traced.
-The same testbench runs again with the rail kept on (``+rail_kept``), and
+The same testbench runs again with the same port sequence but without the
+forces (``+rail_kept``), as if the domain had kept its state, and
 ``scripts/trace_compare.py`` requires both traces to be equal bit for bit. Any
 difference, X or not, came from the domain past the clamps.
 
