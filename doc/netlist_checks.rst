@@ -73,7 +73,7 @@ must carry the bit shifted in L shifts earlier, inverted by the chain's
 parity, in every cycle. The chain of the clamp-enable flop
 (``u_power.clamp_enable_q``) gets a run of 256 zeros and then 256 ones, timed
 so that the flop holds each value while the VDD_SW chains shift out checked
-data. In every shift cycle, the enable of the clamps must read open (R10).
+data. In every shift cycle, the enable of every clamp must read open (R10).
 
 Two failing inputs run beside it and must fail. With ``+break_chain`` the scan
 input of the middle flop of chain 12 is forced to that of the flop before it,
@@ -208,7 +208,7 @@ and every run of the target.
                                                   with the rail off
    check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        365 s
                                                   shifts, clamps open in every shift
-   check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb                               251 s
+   check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb, every clamp enable open      273 s
    check-xcheck       1_2_yosys.v          pass   no unknown control output after reset (698 cycles)   33 s
    check-xcheck       4_cts.odb            pass   as on 1_2_yosys.v                                    74 s
    check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion     40 s

@@ -456,7 +456,11 @@ def write_scan(design, report_path, include_path):
         include.write(f"localparam int CLAMP_POSITION = {clamp_position};\n")
         include.write(f"localparam int LEFT_OUT       = {len(left_out)};\n\n")
         include.write(f"`define CLAMP_FLOP_QN {reference(clamp_flop, 'QN')}\n")
-        include.write(f"`define CLAMP_ENABLE_N {reference(clamps[0][1], clamps[0][1]['enable'])}\n")
+        include.write(f"localparam int CLAMPS         = {len(clamps)};\n\n")
+        include.write("task automatic read_clamp_enables(output logic [CLAMPS-1:0] state);\n")
+        for index, cell in clamps:
+            include.write(f"  state[{index}] = {reference(cell, cell['enable'])};\n")
+        include.write("endtask\n\n")
         include.write(f"`define BREAK_SI {reference(middle, 'SI')}\n")
         include.write(f"`define BREAK_SOURCE {reference(before, 'SI')}\n")
     broken = [index for index, (flops, _) in enumerate(chains)

@@ -84,6 +84,7 @@ module scan_flush_tb;
   int ones [16];
   int switched_with_flop [2];
   int clamps_closed = 0;
+  logic [CLAMPS-1:0] enables;
 
   initial begin
     longest = 0;
@@ -133,12 +134,17 @@ module scan_flush_tb;
       if (step >= switched_longest && `CLAMP_FLOP_QN !== 1'bx)
         switched_with_flop[`CLAMP_FLOP_QN]++;
 
-      if (`CLAMP_ENABLE_N !== 1'b1) begin
+      read_clamp_enables(enables);
+      if (enables !== '1) begin
         clamps_closed++;
         errors++;
         if (clamps_closed <= 3)
-          $display("SCAN error: clamps closed (enable_n %b) after %0d shifts, clamp-enable flop QN %b",
-                   `CLAMP_ENABLE_N, step, `CLAMP_FLOP_QN);
+          for (int index = 0; index < CLAMPS; index++)
+            if (enables[index] !== 1'b1) begin
+              $display("SCAN error: clamp %0d closed (enable_n %b) after %0d shifts, clamp-enable flop QN %b",
+                       index, enables[index], step, `CLAMP_FLOP_QN);
+              break;
+            end
       end
 
       for (int chain = 0; chain < 16; chain++) scan_in[chain] = pattern(chain, step);
