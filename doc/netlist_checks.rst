@@ -206,9 +206,9 @@ and every run of the target.
                                                   ``out_data`` and ``scan_out[14:11]``
    check-power-cycle  4_cts.odb            fail   ``in_ready`` and ``out_valid`` X from the first cycle 282 s
                                                   with the rail off
-   check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        365 s
-                                                  shifts, clamps open in every shift
-   check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb, every clamp enable open      273 s
+   check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        289 s
+                                                  shifts, every clamp open in every shift
+   check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb                               273 s
    check-xcheck       1_2_yosys.v          pass   no unknown control output after reset (698 cycles)   33 s
    check-xcheck       4_cts.odb            pass   as on 1_2_yosys.v                                    74 s
    check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion     40 s
