@@ -48,6 +48,9 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+# Pin arrivals are read from the timing graph, which only a timing report
+# builds; without it OpenSTA crashes on the first query.
 report_wns
 
 # ------------------------------------------------------------------ utilization
