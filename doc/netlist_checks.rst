@@ -211,10 +211,12 @@ and every run of the target.
    check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb                               273 s
    check-xcheck       1_2_yosys.v          pass   no unknown control output after reset (698 cycles)   33 s
    check-xcheck       4_cts.odb            pass   as on 1_2_yosys.v                                    74 s
-   check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion     40 s
+   check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion     34 s
                                                   399 to 585 ps, skew 186 ps, ``pclk`` insertion 111
                                                   to 114 ps, port flops up to 60.2 ps from their
-                                                  mean (671 flops)
+                                                  mean of 432.5 ps (west 404.6 to 492.6 ps, east
+                                                  426.6 to 440.9 ps, 671 flops)
+   check-clock        5_1_grt.odb          fail   as on 4_cts.odb, SLVT 10.7%, utilization 56.9%       30 s
    ================== ==================== ====== ==================================================== =====
 
 The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain

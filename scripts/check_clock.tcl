@@ -188,6 +188,7 @@ proc input_port_flops {net} {
 
 set port_flops {}
 set missing {}
+set side_flops {west {} east {}}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(in|out|ev)_} $name] || $name in {out_ready ev_ready}} continue
@@ -204,6 +205,7 @@ foreach bterm [$block getBTerms] {
     lappend missing $name
   } else {
     lappend port_flops {*}$known
+    dict lappend side_flops [expr {[string match "in_*" $name] ? "west" : "east"}] {*}$known
   }
 }
 set port_flops [lsort -unique $port_flops]
@@ -220,9 +222,16 @@ if {[llength $port_flops] && ![llength $missing]} {
       set worst_flop $flop
     }
   }
+  set sides {}
+  foreach side {west east} {
+    set flops  [lsort -unique [dict get $side_flops $side]]
+    set values [lmap flop $flops {set flop_arrival($flop)}]
+    lappend sides [format "%s %d at %.1f to %.1f" $side [llength $flops] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
   verdict [expr {$worst <= $spread_limit}] "port flop arrival" \
-    [format "%d flops, mean %.1f ps, worst %.1f ps from it (%s), limit %s ps" [llength $port_flops] $mean \
-       $worst $worst_flop $spread_limit]
+    [format "%d flops, mean %.1f ps, worst %.1f ps from it (%s), limit %s ps, %s" [llength $port_flops] $mean \
+       $worst $worst_flop $spread_limit [join $sides ", "]]
 } else {
   verdict 0 "port flop arrival" "no flop found for [llength $missing] ports: [lrange $missing 0 4]"
 }
