@@ -206,6 +206,7 @@ and every run of the target.
                                                   ``out_data`` and ``scan_out[14:11]``
    check-power-cycle  4_cts.odb            fail   ``in_ready`` and ``out_valid`` X from the first cycle 282 s
                                                   with the rail off
+   check-power-cycle  5_1_grt.odb          fail   as on 4_cts.odb                                      206 s
    check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        289 s
                                                   shifts, every clamp open in every shift
    check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb                               273 s
