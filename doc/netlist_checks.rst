@@ -15,8 +15,10 @@ placed or clock-tree database. Each runs from ``scripts/checks.mk`` on a design
 named by a make variable, so that it can be pointed at any stage of the flow and
 at the final routed database.
 
-The targets and their variables are listed below. Every variable defaults to
-``6_final.odb`` (and its ``.sdc``) in the flow's results folder.
+The targets and their variables are listed below. Every design variable
+defaults to ``6_final.odb`` in the flow's results folder, ``CLOCK_SDC`` to the
+``.sdc`` beside ``CLOCK_DB`` and ``CLOCK_SPEF`` to the ``.spef`` beside it when
+there is one.
 
 .. table:: Targets
 
