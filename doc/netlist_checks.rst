@@ -146,7 +146,9 @@ The failing input ``+broken_clamp`` forces the output of clamp 530
 (``answer_valid``) to X while the rail is off. It must fail both the run and
 the trace comparison.
 
-The check does not cover the rail's ramp or any analog effect, BIST or a flow
+The domain's outputs turn unknown in the same instant as ``sw_pwr_good``
+falls, so a rail that decays before its power-good falls is not modelled. The
+check does not cover the rail's ramp or any analog effect, BIST or a flow
 command during a power cycle, overlapping or corrupted traffic during a cycle,
 or more than one random sequence. The domain is found by instance name, so a
 cell that the flow placed on VDD_SW under another name is not forced.
