@@ -41,7 +41,7 @@ foreach library $libraries { read_liberty $library }
 read_sdc $::env(CLOCK_SDC)
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)]} {
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "SPEF"
 } else {
