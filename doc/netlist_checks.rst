@@ -194,49 +194,61 @@ figure here serves the stages before it.
 7 Results
 ---------
 
-The results below were obtained on the databases of the flow that were
-available, with the targets of section 1. Times include writing the netlist
-and every run of the target.
+The results below were obtained on the databases of one run of the flow, from
+synthesis to the final database, with the targets of section 1. Times include
+writing the netlist and every run of the target.
 
 .. table:: Results
 
    ================== ==================== ====== ==================================================== =====
    Target             Design               Result Figures                                              Time
    ================== ==================== ====== ==================================================== =====
+   check-scan-flush   6_final.odb          pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        200 s
+                                                  shifts, every clamp open in every shift
+   check-scan-flush   4_cts.odb            pass   as on 6_final.odb                                    273 s
+   check-scan-flush   3_3_place_gp.odb     pass   as on 6_final.odb                                    289 s
+   check-power-cycle  6_final.odb          fail   ``in_ready`` and ``out_valid`` X from the first cycle 210 s
+                                                  with the rail off, clamp 189 output X
+   check-power-cycle  5_1_grt.odb          fail   as on 6_final.odb                                    206 s
+   check-power-cycle  4_cts.odb            fail   as on 6_final.odb                                    282 s
+   check-power-cycle  3_3_place_gp.odb     fail   clamp 189 output X with the rail off, then X on       146 s
+                                                  ``out_data`` and ``scan_out[14:11]``
    check-power-cycle  1_2_yosys.v          pass   1,966 cycles, 566 with the clamps closed, traces      238 s
                                                   equal, counters as expected, longest egress pause
                                                   10 cycles
-   check-power-cycle  3_3_place_gp.odb     fail   clamp 189 output X with the rail off, then X on       146 s
-                                                  ``out_data`` and ``scan_out[14:11]``
-   check-power-cycle  4_cts.odb            fail   ``in_ready`` and ``out_valid`` X from the first cycle 282 s
-                                                  with the rail off
-   check-power-cycle  5_1_grt.odb          fail   as on 4_cts.odb                                      206 s
-   check-scan-flush   3_3_place_gp.odb     pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135        289 s
-                                                  shifts, every clamp open in every shift
-   check-scan-flush   4_cts.odb            pass   as on 3_3_place_gp.odb                               273 s
-   check-xcheck       1_2_yosys.v          pass   no unknown control output after reset (698 cycles)   33 s
-   check-xcheck       4_cts.odb            pass   as on 1_2_yosys.v                                    74 s
-   check-clock        4_cts.odb            fail   utilization 56.8%, SLVT 10.1%, ``clk`` insertion     34 s
-                                                  399 to 585 ps, skew 186 ps, ``pclk`` insertion 111
-                                                  to 114 ps, port flops up to 60.2 ps from their
-                                                  mean of 432.5 ps (west 404.6 to 492.6 ps, east
-                                                  426.6 to 440.9 ps, 671 flops)
-   check-clock        5_1_grt.odb          fail   as on 4_cts.odb, SLVT 10.7%, utilization 56.9%       30 s
+   check-xcheck       6_final.odb          pass   no unknown control output after reset (698 cycles)   81 s
+   check-xcheck       4_cts.odb            pass   as on 6_final.odb                                    74 s
+   check-xcheck       1_2_yosys.v          pass   as on 6_final.odb                                    33 s
+   check-clock        6_final.odb          pass   utilization 56.9%, SLVT 10.7%, ``clk`` insertion     49 s
+                                                  334.6 to 495.1 ps (mean 368.6), skew 160.4 ps,
+                                                  ``pclk`` insertion 90.5 to 92.9 ps, skew 2.4 ps,
+                                                  port flops at most 24.0 ps from their mean of
+                                                  363.0 ps (west 339.1 to 375.6, east 350.7 to
+                                                  378.1), all from the extracted SPEF
+   check-clock        6_final.odb,         fail   ``clk`` insertion 399.1 to 585.2 ps, skew 186.1 ps,   30 s
+                      placement estimate          port flops up to 60.2 ps from their mean of 432.5
+                                                  ps (west 404.6 to 492.6, east 426.6 to 440.9)
+   check-clock        4_cts.odb            fail   as 6_final.odb with the placement estimate, SLVT      34 s
+                                                  10.1%, utilization 56.8%
    ================== ==================== ====== ==================================================== =====
 
 The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
 12, ``+scan_mode_low`` on the first shift, ``+broken_clamp`` at the first cycle
 with the rail off, the resets held unknown in ``xcheck.sh --selftest``, and the
-tightened limits on SLVT share and port flops.
+tightened limits on SLVT share and port flops. On the final database the port
+flops meet their limit with the extracted parasitics and miss it with the
+placement estimate, so a database without SPEF gives only an estimate of
+this figure.
 
 The power-cycle failures come from the flow, which moves repair and clock
 buffers into the domain. Its repair buffers ``u_switched/place14725`` and
 ``u_switched/place14726`` stand in the VDD_SW region and drive the enables of
 12 clamps (189, 195, 203 to 205, 212, 213, 215, 219 to 221 and 224), so those
-clamps float when the rail is off. After the clock tree, the region also holds
-the root buffers of the ``clk`` tree (``u_switched/clkbuf_0_clk`` and
+clamps float when the rail is off. From the clock tree on, the region also
+holds the root buffers of the ``clk`` tree (``u_switched/clkbuf_0_clk`` and
 ``u_switched/clkbuf_0_clk_regs``), so the always-on flops behind them lose
-their clock with the rail. In all, 113 cells of the domain drive always-on cells other than
-clamps in ``4_cts.odb`` (57 in ``3_3_place_gp.odb``). In addition,
-``scan_out[14:12]`` are driven straight from VDD_SW flops without a clamp, so
-they are unknown in functional mode with the rail off. These faults are open.
+their clock with the rail. In all, 121 cells of the domain drive always-on
+cells other than clamps in ``6_final.odb`` (57 in ``3_3_place_gp.odb``). In
+addition, ``scan_out[14:12]`` are driven straight from VDD_SW flops without a
+clamp, so they are unknown in functional mode with the rail off. These faults
+are open, and the check must be run again on a flow run that fixes them.
