@@ -319,7 +319,7 @@ def source_of(design, net):
 
 
 # The resizer may swap the two inputs of a clamp, so the enable is the input
-# whose source, behind buffers and inverters, is shared by every clamp.
+# whose source, behind buffers and inverters, is common to every clamp.
 def clamp_cells(design):
     clamps = []
     sources = {}
