@@ -252,3 +252,10 @@ cells other than clamps in ``6_final.odb`` (57 in ``3_3_place_gp.odb``). In
 addition, ``scan_out[14:12]`` are driven straight from VDD_SW flops without a
 clamp, so they are unknown in functional mode with the rail off. These faults
 are open, and the check must be run again on a flow run that fixes them.
+
+To separate the two faults, the power-cycle run on ``6_final.odb`` was repeated
+by hand with the forces removed from the 3,715 buffers that the flow inserted
+under ``u_switched`` (names from ``place``, ``hold``, ``clkbuf``, ``clkload``,
+``rebuffer``, ``wire``, ``load_slew`` and ``clone``). That run passed every
+check of the testbench, and its trace differed from the reference only in
+``scan_out[14:12]``.
