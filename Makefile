@@ -34,12 +34,13 @@ early:
 signoff: final views
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/normalizer || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- parts
 include model/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model

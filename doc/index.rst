@@ -25,6 +25,8 @@ before it fills. Its documents are listed below.
    `Models`_                     protocol models of the ordering rules and their
                                  results
    `Verification`_               testbench runs and what each covers
+   `Netlist checks`_             scan flush, VDD_SW power cycle, four-state reset
+                                 and clock tree checks on the layout's netlist
    ============================= ===================================================
 
 .. _Specification: specification.rst
@@ -33,3 +35,4 @@ before it fills. Its documents are listed below.
 .. _Integration notes: integration.rst
 .. _Models: models.rst
 .. _Verification: verification.rst
+.. _Netlist checks: netlist_checks.rst
