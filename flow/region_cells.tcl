@@ -47,13 +47,14 @@ proc drives_nothing {inst} {
   return 1
 }
 
+# The domain's macros count as members, so that a buffer into their pins
+# joins the domain too.
 set added {}
 foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  if {[added_buffer $inst]} {
+  if {![$inst isFixed] && [added_buffer $inst]} {
     lappend added $inst
     if {[drives_nothing $inst]} { set dummy($inst) 1 }
-  } elseif {[$inst getGroup] ne "NULL"} {
+  } elseif {[$inst getGroup] ne "NULL" || ([[$inst getMaster] isBlock] && [regexp {^u_switched[./]} [$inst getName]])} {
     set switched($inst) 1
   }
 }
