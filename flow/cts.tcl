@@ -76,6 +76,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A macro hung on the tree adds a wire of up to 60 um to its net, which
+# left clock pins at 129 ps of slew against the 60 ps limit; the long
+# clock wires are buffered again.
+repair_clock_nets
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

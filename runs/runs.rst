@@ -9,9 +9,13 @@ Fragment Normalizer Runs
 -----------
 
 The runs that decided something are listed below. Timing is setup in the func
-mode at the SS corner with 5% OCV derates and 30 ps uncertainty, from OpenROAD
-on the globally placed database with placement parasitics and ideal clocks.
-No run has reached the clock tree, so hold, overflow and DRC have no figure.
+mode at the SS corner with 5% OCV derates and 30 ps uncertainty. Up to the
+detailed placement it comes from OpenROAD with placement parasitics and ideal
+clocks (``scripts/report_placed.tcl``); for a routed run it comes from the
+sign-off command on extracted parasitics, with hold at its worst corner. DRC
+counts the detailed router's violations. Cell area and utilization of routed
+runs include the tree, repair buffers and taps, and rest on the typical-only
+SRAM views for timing, so their slacks are estimates.
 
 .. table:: Runs
 
@@ -20,6 +24,9 @@ No run has reached the clock tree, so hold, overflow and DRC have no figure.
    ==== ======== ============== ======= ========== ====== ======== ===== ================ ===========
    P1   243f966  global place   -190    -389.3     n/a    n/a      n/a   about 9,600      n/a
    P2   fbba6ec  global place   -231    -44.2      n/a    n/a      n/a   11,105           54.2%
+   P3   a4d384c  detail place   -124.5  -76.1      +12.5  n/a      n/a   11,138           55%
+   R1   7fdcf5f  detail place   -68.8   -6.2       +5.0   n/a      n/a   n/a              n/a
+   P4   a4d384c  GDS            -89.4   -70.4      +2.6   0        0     12,057           56.9%
    ==== ======== ============== ======= ========== ====== ======== ===== ================ ===========
 
 2 P1: first placement of the full design
@@ -78,3 +85,92 @@ to a south pin and needs the chain's last flop moved or a buffer at the pin.
 The shift and mbist constraint checks of this run failed (2,262 scan-data pins
 reported unconstrained in shift, and the mbist SDC's BIST select query matched
 nothing); both are listed in signoff/pending.
+
+4 P3: detailed placement with the mode checks passing
+-----------------------------------------------------
+
+The BIST select nets are kept by name through synthesis and held through the
+buffer removal of global placement, and the shift check sets the VDD_SW clock
+gate's endpoints aside. All four mode checks and the twelve floorplan items
+pass, and ``signoff --early`` passes on the placed database. CI's flow part took
+1,227 s. Every failing endpoint is in the hold manager's next-link array:
+
+.. code-block:: text
+
+   u_switched/u_hold.next_link[349]$_SDFFE_PP0P_/D   889.18  1013.67  -124.49 (VIOLATED)
+   Startpoint: u_switched/u_hold.u_descriptor_ram.u_macro
+
+The path is the descriptor read (240 ps with the SRAM derate), a compare of
+about 12 levels for the placement decision, and the decision fanned out to the
+write enables of 128 links. Run R1 (the same flow on RTL 7fdcf5f) registers
+the link write and forwards the waiting link to the free-list and release
+reads, restores the free count from a copy saved at the segment's start, and
+selects the store address by the release unit's state. WNS moved from -124.5
+to -68.8 ps and TNS from -76.1 to -6.2 ns. The worst paths left are the
+free-list successor read (-68.8 ps), the descriptor write data through a
+granule incrementer (-37.7 ps) and the descriptor compare into the write
+select (-36.7 ps). A second attempt (a one-hot successor select and an 18-bit
+compare) gave -80.2 ps and was not kept.
+
+5 P4: first pass to GDS
+-----------------------
+
+The a4d384c RTL went through the clock tree, global and detailed routing and
+the final stage, and a whole sign-off run judged the result.
+
+.. table:: P4 by stage
+
+   ================== ========= ========== ======== =========================================
+   Stage              WNS ps    TNS ns     Hold ps  Note
+   ================== ========= ========== ======== =========================================
+   clock tree         -90.3     -66.5      +10.0    6,234 hold buffers, most at the hold
+                                                    store's write data (fakeram hold 50 ps)
+   global route       -112      n/a        n/a      no overflow (20.4% of resources used)
+   detailed route     n/a       n/a        n/a      0 violations after 7 iterations, 56 min,
+                                                    32 GB at 8 threads
+   sign-off, SS/FF    -89.4     -70.4      +2.6     1,625 of 26,899 endpoints fail setup
+   ================== ========= ========== ======== =========================================
+
+The first attempt at the tree stopped in repair with 14,601 failing
+endpoints, all at scan-enable pins: repair_design had built the scan_en net as
+a chain of 35 buffers (2.1 ns), and the flow SDC timed it at the core clock.
+scan_en and scan_mode change only in test at 10 ns, so the flow SDC now gives
+their paths ten core periods. The first global route then stopped with
+DRT-0297: the region sorting renamed a repair buffer inside an incremental
+route, which finds its cells by name. Renaming now waits for the end of the
+stage.
+
+The sign-off run passed lock, design, bench, coverage, mutants, gatesim, size,
+structure, crossings, equiv, placement, macros, parasitics, corners, power
+(113.8 mW), drc, exceptions, constrained, sdc and goals. It failed on these:
+
+.. table:: P4 sign-off misses
+
+   ============ ====================================================== ==========================================
+   Check        Finding                                                Cause and fix
+   ============ ====================================================== ==========================================
+   grid, ir     1,177 VDD_SW and 168 VDD pins cut off; drop not run    repair buffers named inside u_switched but
+                                                                       placed on VDD rows, and cells renamed into
+                                                                       the domain after global_connect; buffers
+                                                                       now take their domain from their
+                                                                       connections and their supply pin by hand
+   lvs, routing 2 shorts and 2 opens between VDD and VDD_SW            the same cells
+   slack        -89.4 ps, release unit plan registers                  RTL (run R1 and later)
+   clocks       port registers 72.8 ps from their mean (limit 47.2),   the last flops of the VDD_SW scan chains
+                clock slew 128.7 ps at TT (limit 60)                   sit behind the domain's clock gate; the
+                                                                       macros hung on leaf nets lengthened them,
+                                                                       so the long clock wires are now repaired
+   electrical   69 pins over the 0.32 ns slew limit at SS              slew and load repaired with 20% margin
+   rtl          1,166 registers differ                                 the RTL had moved on to R1 when the run
+                                                                       read it; not a fault of the layout
+   record       no runs/signoff.csv row                                written by the next whole run
+   ============ ====================================================== ==========================================
+
+The netlist power-cycle simulation of this layout failed: clamp-enable
+buffers and the root of the clk tree had been adopted into VDD_SW (the old
+adoption test read an iterm flag that is never set, so every buffer in the
+region joined the domain), and scan_out[14:12] came straight from VDD_SW
+flops. The VDD_SW chains now reach their ports through clamps. The same
+simulation passed on the synthesized netlist. The scan flush, four-state reset
+and clock checks passed on this layout (utilization 56.9%, SLVT 10.7%, clk
+insertion 335 to 495 ps).
