@@ -185,8 +185,8 @@ the block opens every flow again afterwards.
 9 Hand-off views
 ----------------
 
-The Makefile builds the views listed below from the final database. The
-README names the target and the folder.
+``make views`` builds the views listed below from the final database into
+``build/views``.
 
 .. table:: Hand-off views
 
@@ -198,11 +198,14 @@ README names the target and the folder.
    Liberty  port timing at the slow and fast corners, one file for each
    netlist  Verilog of the final layout, with scan
    SPEF     parasitics at the slow and fast corners
-   SDC      constraints of the modes func, func_swoff, shift and mbist
+   SDC      the func mode as the views were timed (``normalizer.sdc``); the
+            four modes func, func_swoff, shift and mbist are in ``flow/sdc``
    UPF      ``flow/normalizer.upf``
    ======== =====================================================================
 
 Each Liberty file is written in a session with that corner alone, because a
 session with both corners gives the fast view the slow clock-to-output and
-hides hold misses at chip level. The SRAM views behind these files are typical
+hides hold misses at chip level. The views are timed without the input
+driver of the block's own constraints, since a timing model would count the
+clock port's driver into every arc. The SRAM views behind these files are typical
 only, so every timing figure involving the macros is an estimate.

@@ -39,8 +39,9 @@ The main figures of the block are listed below.
    Digest banks               ``DIGEST_BANKS`` = 4 (2 to 8 accepted)
    Hold store                 128 blocks of 4 beats (16 KiB)
    Macros                     8 fakeram_256x128, 2 fakeram7_128x64
-   Synthesized cells          80,587 measured, planned size corrected (14)
-   Core outline               about 262 x 131 um at 54% (estimate, section 11)
+   Synthesized cells          79,522 at RTL freeze, planned size corrected (14)
+   Core outline               291.6 x 145.8 um at 54%, fixed at RTL freeze
+                              (section 11.4)
    SLVT share                 at most 32% of cells
    Static IR drop             at most 2.4% on VDD, VDD_SW and VSS (section 12)
    ========================== ================================================
@@ -664,7 +665,35 @@ The two 256-bit paths of the block are the forward band, which runs past the
 digest banks, and the release path, which comes down through the clamps into
 the merge.
 
-11.4 Pins
+11.4 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the state that the routed run P5 implements. Its
+synthesis gives 79,522 cells, and the placed database at the floorplan holds
+11,172 um2 of standard cells with scan flops and taps. With the ten macros
+(11,958 um2) that is 23,130 um2. The fixed outline is listed below.
+
+.. table:: Outline at RTL freeze
+
+   ================================== ===========================
+   Item                               Value
+   ================================== ===========================
+   core                               291.6 x 145.8 um (2.0:1)
+   core area                          42,515 um2
+   cells with taps, at the floorplan  11,172 um2
+   macros                             11,958 um2
+   utilization                        54.4%
+   die                                295.9 x 150.1 um
+   reorder region                     x 27.2 to 157.8 um, y 47.8 um
+                                      to the top
+   ================================== ===========================
+
+The core is wider than the 262 um of the first estimate because the measured
+cell area is 1.7 times the estimate and the macro row sets the width. The
+clock tree, hold buffers and repair add about 8% of cell area after the
+floorplan (run P4), which the utilization above does not count.
+
+11.5 Pins
 ~~~~~~~~~
 
 The pins are placed by edge as listed below. West and east pins are on M4 and
