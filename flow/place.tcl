@@ -115,3 +115,6 @@ dict for {group spec} $groups {
     puts "scan: chain $index ($clock, $supply) [expr {$to - $from + 1}] flops"
   }
 }
+
+# The scan clamps are new cells and need their supplies.
+global_connect

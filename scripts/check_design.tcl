@@ -78,8 +78,16 @@ proc endpoint_register {endpoint} {
     if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
     return $inst
   }
+  # A port is traced back through buffers and a clamp to its register.
   set net [[$block findBTerm $endpoint] getNet]
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set inst NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
+    if {$inst eq "NULL"} { return NULL }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master] && ![regexp {^u_clamp\..*u_and$} [$inst getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
   return NULL
 }
 set kept {}

@@ -237,6 +237,15 @@ foreach bterm [$block getBTerms] {
     set net [[$next findITerm QN] getNet]
     incr length
   }
+  # A chain of VDD_SW flops must reach its port through a clamp.
+  set clamped 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^u_clamp\..*u_and$} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+      set clamped 1
+    }
+  }
+  if {$last ne "" && [$last getGroup] ne "NULL" && !$clamped} { lappend faults "chain $index leaves VDD_SW unclamped" }
   set ends [lmap end [$net getBTerms] {$end getName}]
   if {$length == 0 || "scan_out\[$index\]" ni $ends} {
     lappend faults "chain $index open after $length flops"

@@ -45,9 +45,15 @@ name = "mbist"
 sdc  = ["flow/sdc/mbist.sdc"]
 
 # ---------------------------------------------------------------- ports
-# Every port in scan shift, the scan ports among them, at 0.3 ns of the
-# 10 ns shift clock. The scan ports carry nothing in the other modes, where
-# scan_en and scan_mode are held at 0, so they have no budget there.
+# Scan ports in every mode, at the 100 MHz shift clock's budget of 0.3 ns
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Every other port in scan shift, where the functional budgets are not bound
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
