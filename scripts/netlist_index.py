@@ -15,6 +15,8 @@ SCAN_CELL = re.compile(r"^SDF")
 FLOP_CELL = re.compile(r"^(DFF|SDF)")
 MACRO_CELL = re.compile(r"^fakeram")
 CLAMP_CELL = re.compile(r"u_clamp\.g_bit\[(\d+)\]\.u_clamp\.u_and$")
+# The VDD_SW scan chains end in a clamp that the flow adds at stitching.
+SCAN_CLAMP_CELL = re.compile(r"u_clamp\.scan_out_\d+\.u_and$")
 CHAINS = 16
 
 
@@ -318,23 +320,25 @@ def source_of(design, net):
     raise NetlistError(f"buffer chain longer than 16 cells at {net}")
 
 
-# The resizer may swap the two inputs of a clamp, so the enable is the input
-# whose source, behind buffers and inverters, is common to every clamp.
+# The resizer may swap the two inputs of a clamp and clone the enable's
+# gate, so the enable is the input whose source, behind buffers and
+# inverters, lies outside the switched domain.
 def clamp_cells(design):
     clamps = []
-    sources = {}
     for cell in design.cells:
         match = CLAMP_CELL.search(cell["path"][-1])
         if match:
             clamps.append((int(match.group(1)), cell))
-            for pin in ("A", "B"):
-                source, _ = source_of(design, cell["pins"][pin][0])
-                sources[source] = sources.get(source, 0) + 1
     if not clamps:
         raise NetlistError("no clamp cells found")
-    enable_source = max(sources, key=sources.get)
     for _, cell in clamps:
-        enable = [pin for pin in ("A", "B") if source_of(design, cell["pins"][pin][0])[0] == enable_source]
+        enable = []
+        for pin in ("A", "B"):
+            source = source_of(design, cell["pins"][pin][0])[0]
+            if not isinstance(source, tuple):
+                raise NetlistError(f"clamp {cell['path'][-1]}: input {pin} has no driver")
+            if not (source[0] == "u_switched" or source[0].startswith("u_switched/")):
+                enable.append(pin)
         if len(enable) != 1:
             raise NetlistError(f"clamp {cell['path'][-1]}: {len(enable)} inputs from the clamp enable")
         cell["enable"] = enable[0]
@@ -378,6 +382,10 @@ def trace_chain(design, index, scan_out_nets):
                 kind = cell["type"]
                 if pin == "SI" and SCAN_CELL.match(kind):
                     endpoints.append(("flop", cell, parity))
+                elif pin in ("A", "B") and SCAN_CLAMP_CELL.search(cell["path"][-1]):
+                    output = cell["pins"].get("Y", [None])[0]
+                    if output is not None:
+                        stack.append((output, parity, depth + 1))
                 elif pin == "A" and (BUFFER_CELL.match(kind) or INVERTER_CELL.match(kind)):
                     if depth > 32:
                         raise NetlistError(f"chain {index}: buffer path deeper than 32 cells")
