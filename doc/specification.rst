@@ -357,6 +357,12 @@ event codes are those of the Interface document, section 3.4. The hold manager
 returns the new head, tail and head offset to the classifier, and a later
 segment of the same flow waits for that answer while other flows go on.
 
+Every held piece starts after E and ends at most 65,536 bytes after it, and so
+does a segment that reaches the hold manager. The tail's end and the segment's
+offset therefore differ by less than 65,536, and the append test is an 18-bit
+serial compare of their low bits, which gives the same answer as a 32-bit one
+(section 4.5).
+
 6.3 Release
 ~~~~~~~~~~~
 

@@ -113,6 +113,7 @@ module hold_manager (
   logic [6:0]  beat_block;
   logic [31:0] beat_piece_offset;
   logic [31:0] beat_piece_end;
+  logic [26:0] block_end_granule;
   logic        block_complete;
 
   assign start     = hold_valid && hold_first;
@@ -123,15 +124,21 @@ module hold_manager (
 
   assign beat_block        = new_block ? free_head : current_block;
   assign beat_piece_offset = hold_first ? hold_offset : beat_slot == 2'd0 ? {hold_granule, 5'd0} : piece_offset;
-  assign beat_piece_end    = hold_last ? hold_end : {hold_granule + 27'd1, 5'd0};
+  assign beat_piece_end    = hold_last ? hold_end : {block_end_granule, 5'd0};
   assign block_complete    = take && (hold_last || beat_slot == 2'd3);
+
+  // A full block ends four granules after its slot 0 beat. The sum is
+  // registered there to keep the adder off the descriptor write.
+  always_ff @(posedge clk) begin
+    if (take && beat_slot == 2'd0) block_end_granule <= hold_granule + 27'd4;
+  end
 
   // ------------------------------------------------------------ decision
   // A listed flow's tail descriptor is read with the first beat, and the
   // segment is placed in the next cycle: after the tail, before the head,
   // or not at all.
-  logic [31:0] tail_end;
-  logic [31:0] append_diff;
+  logic [17:0] tail_end;
+  logic [17:0] append_diff;
   logic        append_ok;
   logic        decide_now;
   logic        accept_now;
@@ -139,9 +146,11 @@ module hold_manager (
   logic        reject_block;
   mode_t       mode_now;
 
-  assign tail_end     = desc_rdata[63:32];
-  assign append_diff  = segment_offset - tail_end;
-  assign append_ok    = !append_diff[31];
+  // The tail end and the segment both lie within 65,536 bytes after E, so
+  // an 18-bit serial compare gives the order and keeps the decision short.
+  assign tail_end     = desc_rdata[49:32];
+  assign append_diff  = segment_offset[17:0] - tail_end;
+  assign append_ok    = !append_diff[17];
   assign reject_block = start && !fits;
   assign reject_place = check_pending && !append_ok && !segment_prepend;
 
@@ -319,12 +328,52 @@ module hold_manager (
   // pending link is forwarded. A refused segment returns the count held
   // before its start, which is kept to take the adder off the decision.
   logic [6:0] free_after_next;
+  logic [6:0] free_next_new;
   logic [7:0] count_before;
 
-  assign free_after_next = pending_valid && pending_block == free_next ? pending_value : next_link[free_next];
+  assign free_after_next = pending_valid && pending_block == free_next ? pending_value : next_link_read;
 
   always_ff @(posedge clk) begin
     if (start) count_before <= free_count;
+  end
+
+  always_comb begin
+    free_next_new = free_next;
+    if (new_block)
+      free_next_new = free_after_next;
+    else if (push_back || release_free)
+      free_next_new = free_head;
+  end
+
+  // Successor read of free_next
+  // The read is split into eight groups of 16 blocks, and every group has
+  // its own copy of the low index, held at 0 unless the group holds
+  // free_next. The copies therefore differ, synthesis keeps them, and each
+  // is placed at its group, which keeps the select fanout off this loop.
+  logic [7:0]      group_hit;
+  logic [7:0][3:0] group_index;
+  logic [7:0][6:0] group_link;
+  logic [6:0]      next_link_read;
+
+  always_comb begin
+    next_link_read = '0;
+    for (int group = 0; group < 8; group++) begin
+      group_link[group] = next_link[{3'(group), group_index[group]}];
+      next_link_read    = next_link_read | (group_link[group] & {7{group_hit[group]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || test_sel) begin
+      group_hit   <= 8'd1;
+      group_index <= 32'd1;
+    end
+    else begin
+      for (int group = 0; group < 8; group++) begin
+        group_hit[group]   <= free_next_new[6:4] == 3'(group);
+        group_index[group] <= free_next_new[6:4] == 3'(group) ? free_next_new[3:0] : 4'd0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -339,14 +388,11 @@ module hold_manager (
         if (pending_valid && pending_block == 7'(block)) next_link[block] <= pending_value;
       end
 
-      if (new_block) begin
+      free_next <= free_next_new;
+      if (new_block)
         free_head <= free_next;
-        free_next <= free_after_next;
-      end
-      else if (push_back || release_free) begin
+      else if (push_back || release_free)
         free_head <= push_back ? first_block : release_free_block;
-        free_next <= free_head;
-      end
 
       if (start && fits)     free_count <= free_count - 8'(hold_blocks);
       else if (push_back)    free_count <= count_before;
@@ -527,6 +573,8 @@ module hold_manager (
       assert (free_count <= 8'd128);
       assert (!(new_block && !start && link_stored(current_block) != free_head));
       assert (free_count < 8'd2 || free_next == link_stored(free_head));
+      assert (next_link_read == next_link[free_next]);
+      assert (!(check_pending && append_ok == (segment_offset - desc_rdata[63:32]) >= 32'h8000_0000));
       assert (!(push_back && count_before != free_count + 8'(segment_blocks)));
       assert (32'(link_append) + 32'(link_prepend) + 32'(push_back) + 32'(release_free) <= 1);
     end
