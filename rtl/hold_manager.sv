@@ -322,6 +322,25 @@ module hold_manager (
     pending_value <= link_value;
   end
 
+  // ------------------------------------------------------------ successor read
+  // The read of next_link[free_next] is split into eight groups of 16
+  // blocks, and every group has its own copy of the low index, held at 0
+  // unless the group holds free_next. The copies therefore differ,
+  // synthesis keeps them, and each is placed at its group, which keeps the
+  // select fanout off the free list loop.
+  logic [7:0]      group_hit;
+  logic [7:0][3:0] group_index;
+  logic [7:0][6:0] group_link;
+  logic [6:0]      next_link_read;
+
+  always_comb begin
+    next_link_read = '0;
+    for (int group = 0; group < 8; group++) begin
+      group_link[group] = next_link[{3'(group), group_index[group]}];
+      next_link_read    = next_link_read | (group_link[group] & {7{group_hit[group]}});
+    end
+  end
+
   // free_next is kept equal to next_link[free_head], so that a pop takes
   // the new head from a register and the list read moves one block ahead.
   // Decision writes never reach a block in the free list, so only the
@@ -343,24 +362,6 @@ module hold_manager (
       free_next_new = free_after_next;
     else if (push_back || release_free)
       free_next_new = free_head;
-  end
-
-  // Successor read of free_next
-  // The read is split into eight groups of 16 blocks, and every group has
-  // its own copy of the low index, held at 0 unless the group holds
-  // free_next. The copies therefore differ, synthesis keeps them, and each
-  // is placed at its group, which keeps the select fanout off this loop.
-  logic [7:0]      group_hit;
-  logic [7:0][3:0] group_index;
-  logic [7:0][6:0] group_link;
-  logic [6:0]      next_link_read;
-
-  always_comb begin
-    next_link_read = '0;
-    for (int group = 0; group < 8; group++) begin
-      group_link[group] = next_link[{3'(group), group_index[group]}];
-      next_link_read    = next_link_read | (group_link[group] & {7{group_hit[group]}});
-    end
   end
 
   always_ff @(posedge clk) begin
