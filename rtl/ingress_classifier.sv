@@ -347,9 +347,16 @@ module ingress_classifier (
   // Room is kept for any S2 first beat that may push, which takes the
   // classification result off this path.
   logic        room_b;
+  logic        room_idle;
+  logic        release_apply;
+  logic        command_apply;
   logic        push_a_possible;
 
   assign room_b = 3'(queue_count) + 3'(push_a_possible) <= 3'd3;
+
+  // Release results and commands are written while S1 and S2 are empty,
+  // so their room test leaves out S2 and with it the drop flag read.
+  assign room_idle = queue_count <= 3'd3;
 
   // ====================================================================
   // Flow state vectors
@@ -763,9 +770,6 @@ module ingress_classifier (
   logic [17:0] answer_q_head_offset;
   logic        answer_apply;
 
-  logic release_apply;
-  logic command_apply;
-
   assign answer_apply   = answer_q_valid && room_b && !release_apply && !command_apply;
 
   always_ff @(posedge clk) begin
@@ -850,8 +854,8 @@ module ingress_classifier (
 
   assign pipeline_empty   = !s1_valid && !s2_valid && !s3_valid;
   assign command_boundary = buffer_fence && !buffer_segment_open && (!head_valid || (head_first && head_fenced));
-  assign release_apply    = state == RELEASE_APPLY && room_b;
-  assign command_apply    = state == COMMAND_WRITE && room_b;
+  assign release_apply    = state == RELEASE_APPLY && room_idle;
+  assign command_apply    = state == COMMAND_WRITE && room_idle;
 
   always_ff @(posedge clk) begin
     if (rst)             command_pending <= 1'b0;
@@ -925,7 +929,7 @@ module ingress_classifier (
           end
 
           RELEASE_APPLY: begin
-            if (room_b) state <= RUN;
+            if (room_idle) state <= RUN;
           end
 
           COMMAND_DRAIN: begin
@@ -953,7 +957,7 @@ module ingress_classifier (
           end
 
           COMMAND_WRITE: begin
-            if (room_b) state <= RUN;
+            if (room_idle) state <= RUN;
           end
 
           default: state <= SWEEP;
@@ -1183,6 +1187,7 @@ module ingress_classifier (
       assert (!(answer_apply && pending_flow[0] != answer_q_flow));
       assert (!(state == RELEASE_DRAIN && !(bypass_valid && bypass_flow == release_flow_q)));
       assert (!(bypass_from_s2 && push_b && push_b_flow == s2_flow));
+      assert (!((state == RELEASE_APPLY || state == COMMAND_WRITE) && (s1_valid || s2_valid)));
     end
   end
 

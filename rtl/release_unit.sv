@@ -82,19 +82,23 @@ module release_unit (
 
   logic [31:0] piece_offset;
   logic [31:0] piece_end;
+  logic [26:0] expected_ceiling;
+  logic [26:0] end_ceiling;
 
+  // Granule ceilings are taken one cycle ahead of the plan, so that the
+  // plan holds one adder. The expected offset does not change in between.
   always_ff @(posedge clk) begin
     if (state == DESC_WAIT) begin
-      piece_offset <= desc_rdata[31:0];
-      piece_end    <= desc_rdata[63:32];
+      piece_offset     <= desc_rdata[31:0];
+      piece_end        <= desc_rdata[63:32];
+      expected_ceiling <= expected[31:5] + 27'(|expected[4:0]);
+      end_ceiling      <= desc_rdata[63:37] + 27'(|desc_rdata[36:32]);
     end
   end
 
   logic [31:0] start_diff;
   logic [31:0] end_diff;
   logic [6:0]  end_less_one;
-  logic [26:0] expected_ceiling;
-  logic [26:0] end_ceiling;
   logic [26:0] below_wide;
   logic [26:0] top_wide;
   logic [26:0] delta_wide;
@@ -105,8 +109,6 @@ module release_unit (
   assign start_diff       = expected - piece_offset;
   assign end_diff         = piece_end - expected;
   assign end_less_one     = piece_end[6:0] - 7'd1;
-  assign expected_ceiling = expected[31:5] + 27'(|expected[4:0]);
-  assign end_ceiling      = piece_end[31:5] + 27'(|piece_end[4:0]);
   assign below_wide       = expected[31:5] - piece_offset[31:5];
   assign top_wide         = expected_ceiling - piece_offset[31:5];
   assign delta_wide       = end_ceiling - expected_ceiling;
