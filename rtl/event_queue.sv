@@ -82,24 +82,26 @@ module event_queue (
   end
 
   // ------------------------------------------------------------ entries
-  logic            transfer;
-  logic [3:0]      take_same;
-  logic [3:0]      take_next;
-  logic [3:0][3:0] take;
-  event_t [3:0]    next_entry;
+  // The next entries are also built for both outcomes, so that ev_ready
+  // reaches the entries through one multiplexer ahead of the flops.
+  logic                 transfer;
+  logic [3:0]           valid_shifted;
+  event_t [1:0][3:0]    next_entry;
 
-  assign transfer  = valid_q[0] & ev_ready;
-  assign take_same = transfer ? 4'b0000 : valid_q;
-  assign take_next = transfer ? valid_q >> 1 : 4'b0000;
-  assign take      = take_source[transfer];
+  assign transfer      = valid_q[0] & ev_ready;
+  assign valid_shifted = valid_q >> 1;
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      next_entry[slot] = take_same[slot] ? entry_q[slot] : '0;
-      if (slot < 3 && take_next[slot])
-        next_entry[slot] = entry_q[slot + 1];
-      for (int index = 0; index < 4; index++) begin
-        next_entry[slot] = next_entry[slot] | (take[slot][index] ? source[index] : '0);
+    for (int shift = 0; shift < 2; shift++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        next_entry[shift][slot] = '0;
+        if (shift == 0 && valid_q[slot])
+          next_entry[shift][slot] = entry_q[slot];
+        if (shift == 1 && slot < 3 && valid_shifted[slot])
+          next_entry[shift][slot] = entry_q[slot + 1];
+        for (int index = 0; index < 4; index++) begin
+          next_entry[shift][slot] = next_entry[shift][slot] | (take_source[shift][slot][index] ? source[index] : '0);
+        end
       end
     end
   end
@@ -116,7 +118,7 @@ module event_queue (
   end
 
   always_ff @(posedge clk) begin
-    entry_q <= next_entry;
+    entry_q <= next_entry[transfer];
   end
 
   assign ev_valid   = valid_q[0];

@@ -454,6 +454,17 @@ module ingress_classifier (
     if (s1_valid && s1_first) s2_context <= s1_context;
   end
 
+  // Drop flag of the S2 flow, read in S1 with the flag writes of that cycle
+  // applied, so that it equals the vector in S2.
+  logic s2_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_clear)
+      s2_dropped <= 1'b0;
+    else
+      s2_dropped <= (drop_vector[s1_flow] || (drop_valid && drop_flow == s1_flow)) && !(command_apply && command_flow_q == s1_flow);
+  end
+
   // -------------------------------------------------- classification loop
   // Bypass select, serial compare, class and next expected offset form the
   // block's longest loop. Everything else here hangs off it.
@@ -479,7 +490,7 @@ module ingress_classifier (
   assign context_tail        = context_word[45:39];
   assign context_head_offset = context_word[63:46];
 
-  assign dropped         = drop_vector[s2_flow];
+  assign dropped         = s2_dropped;
   assign listed          = list_valid[s2_flow];
   assign offset_diff     = s2_offset - expected;
   assign end_diff        = s2_end - expected;
@@ -1188,6 +1199,7 @@ module ingress_classifier (
       assert (!(state == RELEASE_DRAIN && !(bypass_valid && bypass_flow == release_flow_q)));
       assert (!(bypass_from_s2 && push_b && push_b_flow == s2_flow));
       assert (!((state == RELEASE_APPLY || state == COMMAND_WRITE) && (s1_valid || s2_valid)));
+      assert (s2_dropped == drop_vector[s2_flow]);
     end
   end
 
