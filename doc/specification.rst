@@ -39,7 +39,7 @@ The main figures of the block are listed below.
    Digest banks               ``DIGEST_BANKS`` = 4 (2 to 8 accepted)
    Hold store                 128 blocks of 4 beats (16 KiB)
    Macros                     8 fakeram_256x128, 2 fakeram7_128x64
-   Synthesized cells          79,522 at RTL freeze, planned size corrected (14)
+   Synthesized cells          80,967 at RTL freeze, planned size corrected (14)
    Core outline               291.6 x 145.8 um at 54%, fixed at RTL freeze
                               (section 11.4)
    SLVT share                 at most 32% of cells
@@ -674,10 +674,11 @@ the merge.
 11.4 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the state that the routed run P5 implements. Its
-synthesis gives 79,522 cells, and the placed database at the floorplan holds
-11,172 um2 of standard cells with scan flops and taps. With the ten macros
-(11,958 um2) that is 23,130 um2. The fixed outline is listed below.
+The RTL is frozen after the timing changes that the first routed runs called
+for (runs P4, P5 and R5). Its synthesis gives 80,967 cells, and the database at
+the floorplan holds 11,334 um2 of standard cells with scan flops and taps. With
+the ten macros (11,958 um2) that is 23,292 um2. The fixed outline is listed
+below.
 
 .. table:: Outline at RTL freeze
 
@@ -686,9 +687,9 @@ synthesis gives 79,522 cells, and the placed database at the floorplan holds
    ================================== ===========================
    core                               291.6 x 145.8 um (2.0:1)
    core area                          42,515 um2
-   cells with taps, at the floorplan  11,172 um2
+   cells with taps, at the floorplan  11,334 um2
    macros                             11,958 um2
-   utilization                        54.4%
+   utilization                        54.8%
    die                                295.9 x 150.1 um
    reorder region                     x 27.2 to 157.8 um, y 47.8 um
                                       to the top
