@@ -27,6 +27,9 @@ SRAM views for timing, so their slacks are estimates.
    P3   a4d384c  detail place   -124.5  -76.1      +12.5  n/a      n/a   11,138           55%
    R1   7fdcf5f  detail place   -68.8   -6.2       +5.0   n/a      n/a   n/a              n/a
    P4   a4d384c  GDS            -89.4   -70.4      +2.6   0        0     12,057           56.9%
+   R3   5c976ed  detail place   -53.9   -4.46      +12.7  n/a      n/a   n/a              n/a
+   R4   ef791b1  detail place   -13.6   -0.64      +11.6  n/a      n/a   n/a              n/a
+   R5   0c2ccd0  detail place   +12.2   0          +3.8   n/a      n/a   n/a              54.8%
    ==== ======== ============== ======= ========== ====== ======== ===== ================ ===========
 
 2 P1: first placement of the full design
@@ -174,3 +177,38 @@ flops. The VDD_SW chains now reach their ports through clamps. The same
 simulation passed on the synthesized netlist. The scan flush, four-state reset
 and clock checks passed on this layout (utilization 56.9%, SLVT 10.7%, clk
 insertion 335 to 495 ps).
+
+6 R3 to R5: RTL timing changes before the freeze
+------------------------------------------------
+
+These runs took the RTL from R1 to the frozen state, each judged at detailed
+placement with the flow of commit 0a39c71 (hold at SS only, placement
+parasitics).
+
+.. table:: Timing changes R3 to R5
+
+   ===== ================================================ ================================
+   Run   Change                                           Effect
+   ===== ================================================ ================================
+   R3    successor read of the free list split into       free_next -68.8 to +35.9 ps,
+         eight groups with their own index copies;        descriptor write data -37.7 to
+         18-bit append compare (both ends lie within      +268 ps
+         the 65,536-byte hold window); a full block's
+         end granule registered at its first beat
+   R4    release and command writes test the queue        classifier fill -33.7 ps to
+         count alone (S1 and S2 are empty then,           met; WNS -13.6 ps at the event
+         asserted); release plan ceilings registered      queue from ev_ready
+         one state earlier
+   R5    S2 drop flag read in S1 with that cycle's        WNS +12.2 ps, TNS 0
+         writes applied (asserted equal to the drop
+         vector); event queue entries built for both
+         outcomes of ev_ready
+   ===== ================================================ ================================
+
+The worst paths left in R5 are the context macro's address from the ingress
+buffer's issue pointer (+12.2 ps), the hold manager's pending link (+15.3 ps)
+and the merge credits from out_ready (+16.3 ps). The bench passes every run at
+a rate of 100, mutants catch 28 of 30, and a Verilator build with assertions on
+ran all ten bench runs without an assertion message. The three new invariants
+rest on those assertions and are not proved. Routing and hold at FF were not
+run on this RTL.
