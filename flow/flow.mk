@@ -19,7 +19,9 @@ ORFS_RESULTS = $(FLOW_WORK)/results/asap7/normalizer/base
 ORFS_REPORTS = $(FLOW_WORK)/reports/asap7/normalizer/base
 ORFS_LOGS    = $(FLOW_WORK)/logs/asap7/normalizer/base
 
-ORFS = cd $(FLOW_ROOT) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory \
+# The flow's own Makefile is not safe in parallel, so it runs serially even
+# when make ci runs it beside the test.
+ORFS = cd $(FLOW_ROOT) && taskset -c $(FLOW_CPUS) $(MAKE) -j 1 --no-print-directory \
 	-f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
