@@ -27,6 +27,7 @@ SRAM views for timing, so their slacks are estimates.
    P3   a4d384c  detail place   -124.5  -76.1      +12.5  n/a      n/a   11,138           55%
    R1   7fdcf5f  detail place   -68.8   -6.2       +5.0   n/a      n/a   n/a              n/a
    P4   a4d384c  GDS            -89.4   -70.4      +2.6   0        0     12,057           56.9%
+   P5   b248867  GDS            -28.1   -0.649     +3.0   0        0     12,057           56.9%
    R3   5c976ed  detail place   -53.9   -4.46      +12.7  n/a      n/a   n/a              n/a
    R4   ef791b1  detail place   -13.6   -0.64      +11.6  n/a      n/a   n/a              n/a
    R5   0c2ccd0  detail place   +12.2   0          +3.8   n/a      n/a   n/a              54.8%
@@ -212,3 +213,76 @@ a rate of 100, mutants catch 28 of 30, and a Verilator build with assertions on
 ran all ten bench runs without an assertion message. The three new invariants
 rest on those assertions and are not proved. Routing and hold at FF were not
 run on this RTL.
+
+7 P5: second pass to GDS, the sign-off run of record
+----------------------------------------------------
+
+Run P5 took the R1 RTL (commit b248867) through the flow with the fixes from
+P4: added buffers take their supply domain from their connections, the VDD_SW
+scan chains end in clamps, the macros hang one level above the register
+leaves, long clock wires are buffered again, and slew and load are repaired
+with 20% margin. Its whole sign-off run wrote ``runs/signoff.csv``.
+
+.. table:: P5 by stage
+
+   ================== ========= ========== ======== =========================================
+   Stage              WNS ps    TNS ns     Hold ps  Note
+   ================== ========= ========== ======== =========================================
+   detailed place     -103      -3.5       n/a      before the domain's macros counted as
+                                                    members; the flow was restarted here
+   clock tree         -49.1     -1.68      +10.0    4,409 hold buffers (6,234 in P4)
+   global route       n/a       n/a        n/a      no overflow (19.8% of resources used)
+   detailed route     n/a       n/a        n/a      0 violations, 51 min, 32 GB
+   sign-off, SS/FF    -28.1     -0.649     +3.0     78 of 26,937 endpoints fail setup
+   ================== ========= ========== ======== =========================================
+
+The sign-off run passed 24 checks: placement, size, structure, design,
+crossings, grid, lvs, equiv, bench, parasitics, corners, coverage, macros,
+power, routing, gatesim, ir, drc, mutants, exceptions, clocks, constrained, sdc
+and goals. The grid, LVS and routing faults of P4 are gone. The figures are
+listed below; power and drop rest on the typical-only SRAM views and the
+macro powers of the specification, so they are estimates.
+
+.. table:: P5 sign-off figures
+
+   ============================== ==============================================
+   Figure                         Value
+   ============================== ==============================================
+   setup slack, SS                -28.1 ps (descriptor read to pending link)
+   hold slack, worst corner       +3.0 ps
+   power, workload                114.1 mW (70.0 mW of it in the macros)
+   static drop VDD                1.22% (8.6 mV), at the context macro
+   static drop VDD_SW             1.45% (10.2 mV), at the descriptor macro
+   static drop VSS                2.07% (14.5 mV), limit 2.4%
+   clock latency, skew            336 ps mean, 223 ps
+   port register skew             39.4 ps (limit 47.2 ps)
+   cell area, utilization         12,057 um2, 56.9% with the tree and repair
+   ============================== ==============================================
+
+It failed three checks, listed in signoff/pending: slack (above), electrical
+(13 clock pins up to 0.523 ns of slew where a macro shares a net with leaf
+buffers, and 7 scan ports without a port buffer, since the chains are stitched
+after the flow buffers the ports) and rtl (173 registers differ and 74 are
+undecided, most in the release unit, whose state register synthesis recoded,
+and 64 in the digest's partial CRC registers; the cause is not found, and a
+synthesis mismatch is not ruled out, although gatesim passes on both netlists).
+
+The project's own checks on P5: the scan flush passes through all 16 chains
+(12 of 910 flops, 3 of 612, 1 of 81) and fails on its two bad inputs; the clock
+check passes (SLVT 8.1%, port flops within 29.8 ps of their 363.5 ps mean,
+limit 30 ps). The power-cycle and four-state checks fail on P5's netlist: after
+reset in_ready stays unknown. The cause is four-state pessimism in that
+synthesis, not a missing reset. The sweep index's next state during reset came
+out as Q AND NOT Q (OA21 of Q with OAI21 of Q), which is 0 in logic and unknown
+in simulation, and the unknown index reaches the context macro and the
+classifier's state:
+
+.. code-block:: text
+
+   _015260_ <- OA21x2  u_classifier.sweep_index[4]  A1=Q(x) A2=0 B=_037900_(x)
+   _037900_ <- OAI21x1 A1=1 A2=1 B=Q(x)
+
+The synthesized netlist of the frozen RTL (run R5) passes both checks: the
+four-state check after 698 cycles, and the power cycle over 1,966 cycles, 566
+of them with the clamps closed, with every output equal to the run with the
+rail kept on. The frozen RTL has not been routed yet.

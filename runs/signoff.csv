@@ -1,0 +1,23 @@
+name,figure,value
+normalizer,bench_cycles,5000
+normalizer,bench_early_two_beat_beats_per_100_clocks,100
+normalizer,bench_held_far_two_beat_beats_per_100_clocks,100
+normalizer,bench_inorder_beats_per_100_clocks,100
+normalizer,bench_one_beat_0_beats_per_100_clocks,71.3
+normalizer,bench_one_beat_1_beats_per_100_clocks,77.1
+normalizer,bench_workload_beats_per_100_clocks,91.8
+normalizer,bench_workload_end_ns,5161.5
+normalizer,bench_workload_start_ns,447.4
+normalizer,cell_area_um2,12057.4
+normalizer,core_area_um2,42515.3
+normalizer,die_area_um2,44423.5
+normalizer,excepted_endpoints,3000
+normalizer,exceptions,20
+normalizer,hold_slack_ns,0.00301
+normalizer,max_delays_ns,0.943
+normalizer,period_ns,0.943
+normalizer,power_mw,114.095
+normalizer,setup_slack_ns,-0.028128
+normalizer,synth_cells,79512
+normalizer,timed_endpoints,109428
+normalizer,wire_length_um,605770

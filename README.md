@@ -7,41 +7,60 @@ retransmitted data against CRC-32C digests of what it already forwarded, and
 holds early data on a switched rail (VDD_SW) until the gap before it fills. It
 is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture is the globally placed design of run P2 (runs/runs.rst): ingress
-at the west edge, the reorder region with the four hold macros and the
-descriptor macro in the north, the four digest banks in the north-east, the
-forward band in the south.
+The picture is the routed design of run P5 (runs/runs.rst): ingress at the
+west edge with the context macro in the south-west corner, the reorder region
+(outlined) with the four hold macros and the descriptor macro in the north, the
+four digest banks in the north-east, the forward band and the egress flops in
+the south and east.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models,
-the constraints of all four modes and the flow through global placement are in
-place. Clock tree, routing, GDS and the full sign-off run have not been done,
-so every layout, timing, power, IR and deck check is open. The open items with
-their figures are listed in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen (specification, section
+11.4). A whole sign-off run on the routed run P5 passed 24 checks, DRC, LVS,
+static IR on all three rails, crossings, equivalence and gate-level simulation
+among them, and failed three: setup slack (-28.1 ps), electrical (clock slew
+at 13 pins, 7 scan ports without a port buffer) and rtl (registers of the
+release unit and the digest's partial CRCs unproven or different). Every miss
+stands in `signoff/pending` with its figure.
 
-The figures below come from commit fbba6ec unless a row says otherwise.
+P5 was built from commit b248867, whose RTL is the one before the freeze's
+last timing changes (runs R3 to R5). The frozen RTL met setup at detailed
+placement (run R5, +12.2 ps) and passes the four-state and power-cycle
+simulations on its synthesized netlist, but it has not been routed yet. That
+routed pass, with a buffer of their own for the macro clock pins, buffers on
+the scan ports, and synthesis that keeps the release unit's state encoding, is
+the next work. Bench, mutant and coverage figures below are of the frozen RTL
+at this commit.
+
+Figures that involve the SRAMs rest on the kit's typical-only fakeram views
+with a 10% derate, so timing, power and drop are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Ingress rate, in order and overlapping | at least 99 beats per 100 clocks | 100 | bench `+test=rate` | met |
 | In-order latency | 7 clocks | at most 6 edges after capture, asserted | bench | met |
-| Bench runs | all pass | 13 of 13 | `signoff --only bench` | met |
-| Mutants, all modules | 26 of 30 | 25 of 30 | `signoff --only mutants` | open, pending |
-| Mutants, control logic | 14 of 20 | 17 of 20 | `signoff --only mutants` | met |
+| Bench runs | all pass | 10 of 10 runs, 14 of 14 items | `make test` | met |
+| Mutants, all modules | 26 of 30 | 28 of 30 | `make test` | met |
+| Mutants, control logic | 14 of 20 | 18 of 20 | `make test` | met |
+| Coverage, lines and branches | 90% | 99.4% and 98.6% | `make test` | met |
 | Protocol models | no error, each under 5 min | 4 runs, no error | `make model` | met |
-| Synthesized cells | planned 48,000 (ceiling 96,000) | 80,587 | flow synthesis, run P2 | within the ceiling; planned size corrected to 80,600 in the specification |
-| Utilization | 54% | 54.2% | run P2, placed | met |
-| Placed setup WNS, func, SS | no worse than -47 ps | -231 ps | run P2, global placement | open, pending |
-| SLVT share | at most 32% of cells | 9.7% (placed, before repair) | run P2 | met |
-| Core clock after routing | 943 ps, SS, 5% OCV | not run | | open |
-| Hold at FF | no violation | not run | | open |
-| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | not run | | open |
-| DRC, LVS | kit deck clean | not run | | open |
-| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps | not written | | open |
-| Four-state reset check | no unknown control output | pass on a netlist of commit 243f966 | `scripts/xcheck.sh` | met (own netlist) |
+| Synthesized cells | planned 48,000 (ceiling 96,000) | 80,967 | run R5 | within the ceiling; planned size corrected in the specification |
+| Utilization | 54% | 54.8% at the floorplan (56.9% routed, with tree and repair) | R5, P5 | met; outline fixed at RTL freeze |
+| Placed setup WNS, func, SS | no worse than -47 ps | +12.2 ps | run R5, detailed placement | met |
+| Routed setup, every mode, SS | no violation | -28.1 ps (78 endpoints) | run P5, sign-off | open, pending |
+| Hold, every mode, SS and FF | no violation | +3.0 ps | run P5, sign-off | met |
+| SLVT share | at most 32% of cells | 8.1% | run P5, `make check-clock` | met |
+| Port registers about their mean arrival | within 30 ps (in_, out_, ev_) | 29.8 ps | run P5, `make check-clock` | met |
+| Clock slew, electrical limits | within Liberty and SDC | 13 pins over, worst 0.523 ns | run P5, sign-off | open, pending |
+| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.22%, 1.45%, 2.07% | run P5, sign-off | met (estimate) |
+| Power, full-rate workload | recorded | 114.1 mW | run P5, sign-off | estimate |
+| DRC, LVS | kit deck clean | clean | run P5, sign-off | met |
+| Final netlist against the RTL | proved | 173 registers differ, 74 undecided | run P5, sign-off | open, pending |
+| Scan shift through every chain | all 16 chains | pass | run P5, `make check-scan-flush` | met |
+| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass on R5's synthesized netlist; fails on P5's by four-state pessimism | `make check-power-cycle` | open, pending |
+| Four-state reset check | no unknown control output | pass on R5's synthesized netlist; fails on P5's | `make check-xcheck` | open, pending |
 
 ## Building and testing
 
@@ -52,15 +71,19 @@ needs the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test: lock, design, bench and mutants, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make test` | `signoff run signoff/normalizer.toml --only lock,design,bench,mutants` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, in `build/flow` |
+| `bash .ci/run` | the CI test: `make ci`, which runs `make test` beside `make flow-ci`, then `make early` |
+| `make test` | `signoff run signoff/normalizer.toml --only lock,design,bench,mutants,coverage` |
 | `make flow-ci` | a clean run through global placement and the floorplan, constraint and supply checks |
+| `make early` | `signoff run --early` on the globally placed database |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow` |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks (hours) |
+| `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree |
 | `make model` | the Murphi models (outside CI) |
-| `scripts/xcheck.sh NETLIST --selftest` | the four-state reset check in Icarus |
 
 `build/` should be a link to a folder outside the checkout (it is not
-committed); `make` rebuilds every result from committed files.
+committed); `make` rebuilds every result from committed files. A detailed
+route of this design takes about 55 minutes and 32 GB at 8 threads.
 
 ## Contents
 
@@ -68,11 +91,11 @@ committed); `make` rebuilds every result from committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the two SRAM macros |
-| `tb/` | top-level testbench and reference model |
+| `tb/` | top-level testbench and reference model, and the netlist benches for scan flush and power cycle |
 | `model/` | Murphi models of the ordering protocol and the classifier pipeline |
-| `flow/` | ORFS settings, the floorplan, power grid, scan and placement scripts, SDC by mode, UPF |
-| `scripts/` | the project's own checks: floorplan, SLVT share, four-state reset |
+| `flow/` | ORFS settings, floorplan, power grid, scan, placement, clock tree, routing and final-stage scripts, SDC by mode, UPF |
+| `scripts/` | the project's own checks: floorplan, modes, SLVT share, clock tree, four-state reset, netlist simulations |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes, models, verification |
-| `runs/` | run table, run records and the layout picture |
+| `doc/` | specification, interface, design review, integration notes, models, verification, netlist checks |
+| `runs/` | run table, run records, the record of sign-off figures and the layout picture |
 | `tests/cases/` | directed sequences written by the project |
