@@ -197,17 +197,18 @@ of its flow in flight.
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic, and a mutant is caught when a run fails or hangs with it. Coverage is
-taken over all runs together. The results of the bench are listed below.
+taken over all runs together. The results of the bench on the frozen RTL are
+listed below.
 
 .. table:: Mutants and coverage
 
    ========================= ============ ========
    Measure                   Result       Bar
    ========================= ============ ========
-   mutants, all modules      27 of 30     26
-   mutants, control logic    17 of 20     14
-   RTL lines                 99.4%        90%
-   RTL branches              98.6%        90%
+   mutants, all modules      28 of 30     26
+   mutants, control logic    18 of 20     14
+   RTL lines                 99.6%        90%
+   RTL branches              98.8%        90%
    ========================= ============ ========
 
 The contention run catches two mutants that no earlier run reached: a lost
@@ -215,9 +216,11 @@ segment event that is not counted when it meets a digest event and a full
 event queue in a cycle that sends one, and a second free slot of the
 write-back queue that stays free while it holds a flow's write-back.
 
-The six survivors change nothing that the specification defines at the ports
-of the RTL, or need a run far longer than the bench allows. They are listed
-below with the reason.
+The survivors of the draw before the freeze are listed below with the reason.
+They change nothing that the specification defines at the ports of the RTL, or
+need a run far longer than the bench allows. On the frozen RTL four of them
+survive: the clamp enable, the egress buffer's cut, the counter bit and the
+release unit's list-left flag; the other two are caught or proved equivalent.
 
 .. table:: Survivors
 

@@ -44,7 +44,7 @@ with a 10% derate, so timing, power and drop are estimates.
 | Bench runs | all pass | 10 of 10 runs, 14 of 14 items | `make test` | met |
 | Mutants, all modules | 26 of 30 | 28 of 30 | `make test` | met |
 | Mutants, control logic | 14 of 20 | 18 of 20 | `make test` | met |
-| Coverage, lines and branches | 90% | 99.4% and 98.6% | `make test` | met |
+| Coverage, lines and branches | 90% | 99.6% and 98.8% | `make test` | met |
 | Protocol models | no error, each under 5 min | 4 runs, no error | `make model` | met |
 | Synthesized cells | planned 48,000 (ceiling 96,000) | 80,967 | run R5 | within the ceiling; planned size corrected in the specification |
 | Utilization | 54% | 54.8% at the floorplan (56.9% routed, with tree and repair) | R5, P5 | met; outline fixed at RTL freeze |
