@@ -106,9 +106,11 @@ each. A test is a run of the testbench, named by its ``+test`` argument, and
 2 Later review
 --------------
 
-A second review of the revised plan worked five more cases through it. All five
-were fixed in the plan, and the fixes are part of the Specification. The cases
-and their resolutions are listed below.
+A second review of the revised plan worked five more cases through it (C1 to
+C5). All five were fixed in the plan, and the fixes are part of the
+Specification. The layout runs and the netlist simulations found three more
+(C6 to C8), of which C8 is open. The cases and their resolutions are listed
+below.
 
 .. table:: Later review
 
@@ -146,6 +148,22 @@ and their resolutions are listed below.
                            read that does not fit in the cycle.   every new head. The 65,536-byte hold   held far ahead), ``make
                            In-order segments lose rate while a    window keeps the 18-bit serial compare model``
                            piece is held.                         exact.
+   C6   VDD_SW scan        The three VDD_SW scan chains drove     Each VDD_SW chain reaches its port     floorplan check (scan
+        outputs unclamped  ``scan_out[14:12]`` straight from      through a clamp on VDD that shares     chains), ``make
+                           VDD_SW flops, so those ports went      the clamps' enable, added at           check-power-cycle``
+                           unknown with the rail off in the       stitching; the clamps are open while
+                           functional modes.                      ``scan_mode`` is 1.
+   C7   repair buffers on  Timing repair and the clock tree name  Every added buffer takes its domain    signoff grid and lvs
+        the wrong rail     their buffers after the module of the  from its connections before each       (run P5), ``make
+                           net they cut. Clamp-enable buffers and legalization, with its name and        check-power-cycle``
+                           the clk tree's root landed on VDD_SW,  supply pin to match.
+                           and domain buffers on VDD rows, which
+                           cut the grids and shorted the rails.
+   C8   unknown after      The synthesis of one RTL state reset   Open. The frozen RTL's netlist passes  ``make check-xcheck``,
+        reset in four-     the sweep index through Q AND NOT Q,   both checks; synthesis that keeps the  ``make
+        state simulation   which is 0 in logic and unknown in     reset ahead of the logic is to be      check-power-cycle``
+                           four-state simulation, so in_ready     tried.
+                           stayed unknown in the netlist checks.
    ==== ================== ====================================== ====================================== ========================
 
 3 Coverage
