@@ -82,7 +82,10 @@ needs the Debian package rumur.
 | `make model` | the Murphi models (outside CI) |
 
 `build/` should be a link to a folder outside the checkout (it is not
-committed); `make` rebuilds every result from committed files. A detailed
+committed); `make` rebuilds every result from committed files. `.ci/run` took
+27 minutes on a clean clone with empty HOME, with the flow held to 4 threads
+and the test to 3 jobs while other runs shared the machine; by default the
+flow takes cores 0 to 7 and the test cores 8 to 14. A detailed
 route of this design takes about 55 minutes and 32 GB at 8 threads.
 
 ## Contents
