@@ -1,21 +1,19 @@
 # ==============================================================================
-# eco.tcl: last setup misses closed on the routed database by Vt swaps
+# eco.tcl: last timing misses closed by Vt swaps
 # ==============================================================================
 # The routed and filled database of the base run is read with its extracted
-# parasitics at both corners. Cells on paths that miss setup (with a margin
-# for the difference between this extraction and sign-off's) are swapped to
-# their SLVT twin. ASAP7's Vt flavours share one footprint and pin geometry,
-# so a swap moves no cell and touches no wire: the database needs no new
-# placement or routing, only a new GDS. A swap that would bring a pin's hold
-# slack at the fast corner under its margin is not made. Clock tree cells,
-# dont_touch cells (clamps, synchronizers, clock gates) and macros are left
-# alone.
+# parasitics at both corners, and every change is a swap between a cell and
+# its twin of another threshold. ASAP7's Vt flavours share one footprint and
+# pin geometry, so a swap moves no cell and touches no wire: the database
+# needs no new placement or routing, only a new GDS.
 #
-# Hold misses left at the fast corner then get delay buffers in front of
-# their endpoint pins, a buffer a round, where the pin's setup slack leaves
-# room. The new cells are legalized with every other cell locked, and the
-# nets they cut are routed again, with every net whose routing ends in a
-# stub of a few nm, which the GDS would lose.
+# Cells on paths that miss setup (with a margin for the difference between
+# this extraction and sign-off's) are swapped to SLVT, unless that would bring
+# an output's hold slack at the fast corner under its margin. Cells on paths
+# that miss hold are then swapped to the next slower threshold where their
+# setup slack leaves room. Clock tree cells, dont_touch cells (clamps,
+# synchronizers, clock gates) and macros are left alone, except for the
+# macros' own clock buffers.
 #
 # Inputs, in the ECO variant's results folder: 5_eco_in.odb, .sdc and .spef
 # (copies of the base run's 6_1_fill and of its final extraction). Output:
@@ -88,7 +86,7 @@ proc hold_room {cell} {
 # hold store inputs missed hold at the fast corner (run P7: -11.8 ps at 44
 # pins). A stronger buffer with a lower threshold takes the macros' clocks
 # earlier. Delay buffers at those inputs instead crowded the pin channels
-# past what the router could mend (1,040 violations left).
+# past what an incremental route could mend (1,040 violations left).
 eco_report "before"
 set resized {}
 if {$::env(ECO_MACRO_CLOCK_BUFFER) ne ""} {
@@ -145,188 +143,71 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
   utl::error FLW 920 "The swaps brought hold to [format %.1f $hold_after] ps."
 }
 
-# ------------------------------------------------------------------ hold
-# Timing after an insertion treats the cut net and the new one as wires of
-# no delay, which makes the data earlier and hold the worse: the estimate
-# errs on the side of more buffers. Setup on those nets errs the other way,
-# so a buffer goes in only where the pin's setup slack exceeds the room.
-set hold_target [expr {double($::env(ECO_HOLD_TARGET))}]
-set setup_room  [expr {double($::env(ECO_SETUP_ROOM))}]
-set hold_cell   [lindex [get_lib_cells */$::env(ECO_HOLD_BUFFER)] 0]
-set inserted {}
-set touched {}
-set skipped 0
-set dbu [$block getDbUnitsPerMicron]
-
-# Nets whose routing ends in a stub of a few nm, which the GDS loses
-# (flow/wire_stubs.py reads them from a DEF of the database).
-proc stub_nets {} {
-  set def $::env(RESULTS_DIR)/6_0_eco_check.def
-  write_def $def
-  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-  set names [exec $python [file join [file dirname $::eco_script] wire_stubs.py] $def 2>@ stdout]
-  file delete $def
-  set nets {}
-  foreach line [split $names "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "wire_stubs:*" $line]} { lappend nets $line }
-  }
-  return $nets
+# ------------------------------------------------------------------ hold by Vt
+# Hold misses left at the fast corner are mended without new cells. The
+# cells on each missing path (launching flop and data cells, never the clock
+# tree, dont_touch cells or macros) get their twin of the next slower
+# threshold, SLVT to LVT and LVT to RVT, where the setup slack at each of the
+# cell's outputs exceeds ECO_SETUP_ROOM. A slower cell only delays the data,
+# so no other pin's hold gets worse. Setup is checked again after the rounds.
+proc slower_twin {inst_name} {
+  global block clock_cells
+  if {[dict exists $clock_cells $inst_name]} { return "" }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} { return "" }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} { return "" }
+  set slower [expr {$flavour eq "SL" ? "L" : "R"}]
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]
+  if {[llength $twin] == 0} { return "" }
+  return [lindex $twin 0]
 }
-set ::eco_script [info script]
-set stubs [stub_nets]
-puts "eco: [llength $stubs] nets end in a stub: [lrange $stubs 0 9]"
 
-# ECO_ROUTE = 0 leaves placement and wires as they are: the incremental
-# detailed route of this stage did not converge on run P7 (399 violations
-# left after 64 passes with 130 nets to route, 1,040 with the delay
-# buffers), so hold buffers and stub repair wait for a stage that does.
-set hold_needed [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target}]
-if {!$::env(ECO_ROUTE)} {
-  puts "eco: no routing in this stage; hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps and [llength $stubs] stub nets are left as they are"
-} elseif {$hold_needed || [llength $stubs] || [llength $resized]} {
-  source [file join [file dirname [info script]] legalize.tcl]
-  set ::region_names_held 1
-  remove_fillers
-  global_route -start_incremental
-  for {set round 1} {$hold_needed && $round <= 3} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 5000 \
-                 -endpoint_path_count 1 -slack_max $hold_target]
-    if {![llength $paths]} break
-    set pins {}
-    foreach path $paths { lappend pins [get_property $path endpoint] }
-    set count 0
-    foreach pin $pins {
-      if {[get_property $pin slack_max] < $setup_room} {
-        incr skipped
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      set name "hold_eco_[llength $inserted]"
-      insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name $name \
-        -net_name "${name}_net" -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} { lappend inserted [$driver getInst] }
-      }
-      incr count
-    }
-    eco_report "hold round $round: [llength $pins] pins under [format %.0f $hold_target] ps,\
-      $count buffers;"
-    if {$count == 0} break
+proc setup_room {cell} {
+  set room 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $room} { set room $slack }
   }
-  set changed [concat $inserted $resized]
-  if {[llength $changed]} {
-    # Only the new and resized cells move.
-    set new_cells {}
-    foreach inst $changed { dict set new_cells $inst 1 }
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-  }
-  # The nets on both sides of each new buffer, and those with a stub, are
-  # routed again.
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  return $room
+}
+
+set hold_target [expr {double($::env(ECO_HOLD_TARGET))}]
+set setup_room_min [expr {double($::env(ECO_SETUP_ROOM))}]
+set setup_before_hold [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set slowed 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 \
+               -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
+  if {[llength $paths] == 0} break
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell]} continue
+      if {[catch {sta::sta_to_db_inst $cell} inst]} continue
+      dict set names [$inst getName] $cell
     }
   }
-  # Cells beside a new buffer lose pin access for their routed wires (the
-  # router stops with DRT-1231 on them), so their signal nets are routed
-  # again as well; clock nets keep their wires.
-  if {[llength $changed]} {
-    set bin [expr {5 * $dbu}]
-    set reach [expr {round(1.5 * $dbu)}]
-    set bins {}
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-          dict lappend bins "$bx,$by" $inst
-        }
-      }
-    }
-    set neighbours {}
-    foreach inst $changed {
-      set box [$inst getBBox]
-      set x0 [expr {[$box xMin] - $reach}]
-      set x1 [expr {[$box xMax] + $reach}]
-      set y0 [expr {[$box yMin] - $reach}]
-      set y1 [expr {[$box yMax] + $reach}]
-      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-          if {![dict exists $bins "$bx,$by"]} continue
-          foreach other [dict get $bins "$bx,$by"] {
-            set obox [$other getBBox]
-            if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-            dict set neighbours $other 1
-          }
-        }
-      }
-    }
-    set near 0
-    foreach inst [dict keys $neighbours] {
-      if {[[$inst getMaster] isBlock]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        if {![dict exists $touched [$net getName]]} { incr near }
-        dict set touched [$net getName] 1
-      }
-    }
-    puts "eco: $near nets of [dict size $neighbours] cells beside the new or resized buffers are routed again"
+  set chosen {}
+  dict for {inst_name cell} $names {
+    set twin [slower_twin $inst_name]
+    if {$twin eq ""} continue
+    if {[setup_room $cell] < $setup_room_min} continue
+    dict set chosen $inst_name [list $cell $twin]
   }
-  foreach name $stubs { dict set touched $name 1 }
-  global_route -end_incremental
-  source [file join [file dirname [info script]] grt_finish.tcl]
-  proc unroute {names} {
-    set block [ord::get_db_block]
-    foreach net_name $names {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} { utl::error FLW 921 "ECO: no net $net_name to route again." }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+  if {[dict size $chosen] == 0} break
+  dict for {inst_name entry} $chosen {
+    replace_cell {*}$entry
   }
-  unroute [dict keys $touched]
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-  # A pin that still has no access point stops the router (DRT-1231): its
-  # net, named in this stage's log, is routed again too, up to three times.
-  set log [file join $::env(LOG_DIR) $::env(ECO_LOG_NAME).log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} { error $message }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
-    set nets {}
-    foreach {match pin_name} $pins {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: no pin $pin_name to free" }
-      lappend nets [[$iterm getNet] getName]
-    }
-    puts "eco: route attempt $attempt stopped at pins without access; routing again with [lsort -unique $nets]"
-    unroute [lsort -unique $nets]
-  }
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set stubs [stub_nets]
-    puts "eco: after route $pass, [llength $stubs] nets end in a stub"
-    if {![llength $stubs]} break
-    unroute $stubs
-    detailed_route {*}$route_args
-  }
-  if {[llength $stubs]} { utl::error FLW 922 "ECO: [llength $stubs] nets still end in a stub: $stubs" }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  eco_report "after [llength $inserted] hold buffers ($skipped pins without setup room) and\
-    [dict size $touched] nets routed again, before extraction:"
+  incr slowed [dict size $chosen]
+  eco_report "hold round $round: [llength $paths] endpoints under [format %.0f $hold_target] ps,\
+    [dict size $chosen] cells to a slower threshold;"
+}
+eco_report "after $slowed cells to a slower threshold:"
+set setup_after_hold [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_after_hold < $setup_margin && $setup_after_hold < $setup_before_hold} {
+  utl::error FLW 924 "The hold swaps brought setup to [format %.1f $setup_after_hold] ps."
 }
 
 # ------------------------------------------------------------------ result

@@ -43,23 +43,22 @@ final:
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk eco
 
 # ------------------------------------------------------------------ ECO
-# Setup misses left on the routed database are closed by Vt swaps, which
-# move no cell and touch no wire, and hold misses by delay buffers at their
-# endpoints, legalized and routed incrementally; the flow's final report and
-# GDS steps then run again on the result. The setup margin covers the difference between
-# this extraction and sign-off's; the hold margin keeps swaps off pins
-# with little hold slack at the fast corner.
+# Timing misses left on the routed database are closed by Vt swaps, which
+# move no cell and touch no wire: setup misses to SLVT, hold misses to a
+# slower threshold. The flow's final report and GDS steps then run again on
+# the result. The setup margin covers the difference between this extraction
+# and sign-off's, the hold margin keeps setup swaps off pins with little hold
+# slack at the fast corner, and the setup room keeps hold swaps off pins with
+# little setup slack at the slow one.
 ECO_VARIANT      ?= eco
 ECO_RESULTS      = $(FLOW_WORK)/results/asap7/normalizer/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 15
+ECO_HOLD_TARGET  ?= 2
+ECO_SETUP_ROOM   ?= 40
 ECO_ROUNDS       ?= 8
 ECO_PATHS        ?= 1000
-ECO_HOLD_TARGET  ?= 2
 ECO_MACRO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
-ECO_ROUTE        ?= 0
-ECO_SETUP_ROOM   ?= 40
-ECO_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
 
 .PHONY: eco
 eco:
@@ -71,9 +70,9 @@ eco:
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_ROUNDS=$(ECO_ROUNDS) ECO_PATHS=$(ECO_PATHS) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-		ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_LOG_NAME=6_0_eco \
-		ECO_MACRO_CLOCK_BUFFER=$(ECO_MACRO_CLOCK_BUFFER) ECO_ROUTE=$(ECO_ROUTE)
+		ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) \
+		ECO_ROUNDS=$(ECO_ROUNDS) ECO_PATHS=$(ECO_PATHS) \
+		ECO_MACRO_CLOCK_BUFFER=$(ECO_MACRO_CLOCK_BUFFER)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 flow-clean:

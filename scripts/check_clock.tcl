@@ -1,9 +1,10 @@
 # ==============================================================================
-# check_clock.tcl: utilization, SLVT share and clock tree at the slow corner
+# check_clock.tcl: utilization, SLVT share and clock tree at one corner
 # ==============================================================================
 
 # CLOCK_DB=X.odb CLOCK_SDC=X.sdc openroad -exit scripts/check_clock.tcl
 # CLOCK_SPEF, if set, replaces the placement estimate of the parasitics.
+# CLOCK_CORNER is SS (the default) or FF.
 
 set failures 0
 proc verdict {ok name detail} {
@@ -27,14 +28,22 @@ read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  puts "FAIL inputs                   CLOCK_CORNER $corner is neither SS nor FF"
+  exit 1
+}
 set kit $::env(FLOW_HOME)/platforms/asap7
 set libraries {}
-foreach library [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*]] {
+# The flow's releases of the views only: the kit also holds a later SIMPLE
+# RVT view at FF.
+foreach library [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_*_*VT_${corner}_nldm_*.lib*]] {
+  if {![regexp {_(211120|220122|220123)\.lib} $library]} continue
   if {![string match "*FAKE*" $library]} { lappend libraries $library }
 }
 lappend libraries $kit/lib/NLDM/fakeram_256x128.lib $kit/lib/NLDM/fakeram7_128x64.lib
 if {[llength $libraries] != 17} {
-  puts "FAIL inputs                   [llength $libraries] slow-corner libraries found, expected 17"
+  puts "FAIL inputs                   [llength $libraries] $corner libraries found, expected 17"
   exit 1
 }
 foreach library $libraries { read_liberty $library }
@@ -90,7 +99,7 @@ verdict [expr {$cells > 0 && $other == 0 && $slvt_share <= $slvt_limit}] "slvt s
      [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other $slvt_limit]
 
 # ------------------------------------------------------------------ clock pins
-# Register and macro clock pins with their latest arrival at the slow corner.
+# Register and macro clock pins with their latest arrival at the chosen corner.
 set unclocked {}
 foreach clock {clk pclk} { set arrivals($clock) {} }
 foreach inst [$block getInsts] {
@@ -128,8 +137,8 @@ foreach clock {clk pclk} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   verdict 1 "$clock insertion" \
-    [format "min %.1f, mean %.1f, max %.1f ps over %d pins (%s)" [lindex $sorted 0] $mean [lindex $sorted end] \
-       [llength $values] $parasitics]
+    [format "min %.1f, mean %.1f, max %.1f ps over %d pins (%s, %s)" [lindex $sorted 0] $mean [lindex $sorted end] \
+       [llength $values] $parasitics $corner]
   verdict 1 "$clock skew" [format "%.1f ps, latest minus earliest arrival" [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
 
@@ -230,8 +239,8 @@ if {[llength $port_flops] && ![llength $missing]} {
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
   verdict [expr {$worst <= $spread_limit}] "port flop arrival" \
-    [format "%d flops, mean %.1f ps, worst %.1f ps from it (%s), limit %s ps, %s" [llength $port_flops] $mean \
-       $worst $worst_flop $spread_limit [join $sides ", "]]
+    [format "%d flops at %s, mean %.1f ps, worst %.1f ps from it (%s), limit %s ps, %s" [llength $port_flops] \
+       $corner $mean $worst $worst_flop $spread_limit [join $sides ", "]]
 } else {
   verdict 0 "port flop arrival" "no flop found for [llength $missing] ports: [lrange $missing 0 4]"
 }

@@ -49,22 +49,25 @@ check-xcheck:
 	echo "XCHECK PASS on $(XCHECK_DESIGN) in $$(( $$(date +%s) - start )) s"
 
 # ------------------------------------------------------------------ clock tree
-# The same database is checked again with both limits tightened, and that
-# run must fail.
+# The database is checked at the slow and the fast corner, then again with
+# both limits tightened, and that run must fail.
+CLOCK_INPUTS = CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF))
+
 check-clock:
 	@mkdir -p $(CHECK_WORK)
 	@start=$$(date +%s); \
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
-		taskset -c $(CHECK_FIRST) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
+	$(CLOCK_INPUTS) CLOCK_CORNER=SS taskset -c $(CHECK_FIRST) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
 		> $(CHECK_WORK)/check_clock.log 2>&1 & first=$$!; \
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
-		CLOCK_SLVT_LIMIT=0.1 CLOCK_PORT_SPREAD=0.1 \
-		taskset -c $(CHECK_SECOND) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
-		> $(CHECK_WORK)/check_clock_selftest.log 2>&1 & second=$$!; \
-	wait $$first; status=$$?; wait $$second; selftest=$$?; \
-	grep -E '^(PASS|FAIL) ' $(CHECK_WORK)/check_clock.log; \
-	grep -q '^check_clock: 0 failed' $(CHECK_WORK)/check_clock.log && [ $$status -eq 0 ] || \
-		{ echo "CLOCK FAIL on $(CLOCK_DB), see $(CHECK_WORK)/check_clock.log"; exit 1; }; \
+	$(CLOCK_INPUTS) CLOCK_CORNER=FF taskset -c $(CHECK_SECOND) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
+		> $(CHECK_WORK)/check_clock_ff.log 2>&1 & second=$$!; \
+	wait $$first; status=$$?; wait $$second; status_ff=$$?; \
+	$(CLOCK_INPUTS) CLOCK_SLVT_LIMIT=0.1 CLOCK_PORT_SPREAD=0.1 \
+		taskset -c $(CHECK_FIRST) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_clock.tcl \
+		> $(CHECK_WORK)/check_clock_selftest.log 2>&1; selftest=$$?; \
+	grep -E '^(PASS|FAIL) ' $(CHECK_WORK)/check_clock.log $(CHECK_WORK)/check_clock_ff.log | sed 's|^.*/||'; \
+	grep -q '^check_clock: 0 failed' $(CHECK_WORK)/check_clock.log && [ $$status -eq 0 ] && \
+	grep -q '^check_clock: 0 failed' $(CHECK_WORK)/check_clock_ff.log && [ $$status_ff -eq 0 ] || \
+		{ echo "CLOCK FAIL on $(CLOCK_DB), see $(CHECK_WORK)/check_clock.log and check_clock_ff.log"; exit 1; }; \
 	if [ $$selftest -ne 0 ] && grep -q '^FAIL slvt share' $(CHECK_WORK)/check_clock_selftest.log && \
 		grep -q '^FAIL port flop arrival' $(CHECK_WORK)/check_clock_selftest.log; then \
 		echo "CLOCK selftest: tightened limits fail as they must"; \
