@@ -170,15 +170,16 @@ below.
                            region's edge to ``scan_out[14:12]``   over 300 ps of slack.
                            missed its bound by 40 ps once the
                            ports had buffers (run P6).
-   C10  macro clock        Each macro's clock buffer stands at    Open. The ECO stage swaps the macro    signoff slack (hold,
-        latency after      the macro's clock pin, at the top of   clock buffers to SLVT in place         run P7)
-        routing            the core, 65 to 150 um from the tree   (-4.5 ps left). Delay buffers at the
-                           net that feeds it. The routed wire     inputs and BUFx10 macro clock
-                           made the macros' clocks late, and 44   buffers need an incremental route,
-                           hold store inputs missed hold at FF    which did not converge (1,040 and
-                           by up to 11.8 ps (run P7), which the   399 violations left). Next to try:
-                           estimates before routing did not show. the buffer beside its tree net at the
-                                                                  clock tree stage, driving the wire.
+   C10  macro clock        Each macro's clock buffer stands at    Closed. The ECO stage swaps the macro  signoff slack (hold,
+        latency after      the macro's clock pin, at the top of   clock buffers to SLVT in place         run P8)
+        routing            the core, 65 to 150 um from the tree   (-4.5 ps left), then the 27 cells on
+                           net that feeds it. The routed wire     the missing paths (16 launch flops,
+                           made the macros' clocks late, and 44   11 buffers) from LVT to RVT, with
+                           hold store inputs missed hold at FF    the same footprint (+2.1 ps at FF).
+                           by up to 11.8 ps (run P7), which the   Delay buffers and stronger macro
+                           estimates before routing did not show. clock buffers needed an incremental
+                                                                  route, which did not converge (1,040
+                                                                  and 399 violations left).
    C11  wire pieces lost   LVS found 10 wire pieces of the        The ECO stage reads the base run's     signoff lvs (run P7)
         from the GDS       database missing from the GDS, at      extraction and no longer runs
                            segments of a few nm that the router   OpenRCX in its own session; run P7's

@@ -203,15 +203,18 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
-   check-scan-flush   P7 eco 6_final.odb   pass   16 chains (12 x 909 or 910, 650, 651, 651, 81),         227 s
+   check-scan-flush   P8 eco 6_final.odb   pass   16 chains (12 x 909 or 910, 650, 651, 651, 81),         246 s
                                                   1,180 shifts, every clamp open in every shift
-   check-power-cycle  P7 eco 6_final.odb   pass   1,966 cycles, 565 with the clamps closed, traces        184 s
+   check-power-cycle  P8 eco 6_final.odb   pass   1,966 cycles, 565 with the clamps closed, traces        193 s
                                                   equal
-   check-xcheck       P7 eco 6_final.odb   pass   no unknown control output after reset (698 cycles)     75 s
-   check-clock        P7 eco 6_final.odb   pass   utilization 56.5%, SLVT 6.0%, ``clk`` insertion        44 s
-                                                  323.8 to 414.3 ps, skew 90.5 ps, ``pclk`` skew
-                                                  5.5 ps, port flops within 23.1 ps of their mean
-                                                  of 366.3 ps, from the extracted SPEF
+   check-xcheck       P8 eco 6_final.odb   pass   no unknown control output after reset (698 cycles)     72 s
+   check-clock        P8 eco 6_final.odb   pass   utilization 56.5%, SLVT 6.0%. At SS: ``clk``           76 s
+                                                  insertion 323.8 to 414.3 ps, skew 90.5 ps, ``pclk``
+                                                  skew 5.5 ps, port flops within 23.1 ps of their
+                                                  mean of 366.3 ps. At FF: ``clk`` insertion 180.7
+                                                  to 253.2 ps, skew 72.5 ps, port flops within
+                                                  27.2 ps of their mean of 218.2 ps. From the
+                                                  extracted SPEF
    check-scan-flush   6_final.odb          pass   16 chains (12 x 910, 605, 606, 606, 81), 1,135          200 s
                                                   shifts, every clamp open in every shift
    check-scan-flush   4_cts.odb            pass   as on 6_final.odb                                      273 s
@@ -241,9 +244,11 @@ writing the netlist and every run of the target.
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
 
-The rows marked P7 are of the final (ECO) database of run P7, the run of
+The rows marked P8 are of the final (ECO) database of run P8, the run of
 record; the other rows are of earlier runs, whose faults are described below
-and are fixed in P7 (review cases C6 to C8).
+and are fixed since run P7 (review cases C6 to C8). Run P7's database gave the
+same results as P8's (P8 changed only the threshold of 27 cells); before run
+P8, check-clock measured at SS alone.
 
 The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
 12, ``+scan_mode_low`` on the first shift, ``+broken_clamp`` at the first cycle

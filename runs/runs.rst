@@ -33,6 +33,7 @@ SRAM views for timing, so their slacks are estimates.
    R5   0c2ccd0  detail place   +12.2   0          +3.8   n/a      n/a   n/a              54.8%
    P6   0c2ccd0  global route   -47.1   -0.108     +10.0  0        n/a   n/a              n/a
    P7   0c2ccd0  GDS, ECO       +12.3   0          -4.5   0        0     11,872           56.5%
+   P8   0c2ccd0  GDS, ECO       +12.3   0          +2.1   0        0     11,872           56.5%
    ==== ======== ============== ======= ========== ====== ======== ===== ================ ===========
 
 2 P1: first placement of the full design
@@ -366,8 +367,8 @@ database had been written by a first version of the ECO stage that ran
 OpenRCX in its own session, which rewrote the wires (235,469 wire segments in
 its DEF against 1,750,736 in the base run's). The stage now reads the base
 run's extraction instead, and the run of record passes LVS with the same
-stubs in place, so rerouting them is not needed; the stage's stub repair only
-runs with ``ECO_ROUTE = 1``.
+stubs in place, so rerouting them is not needed. The stub repair ran only
+with ``ECO_ROUTE = 1``, a mode that was removed after run P8.
 
 The sign-off run of record (``runs/signoff.csv``, written by it) passed 25
 checks: lock, placement, size, structure, grid, design, crossings, equiv, lvs,
@@ -406,3 +407,54 @@ the run with the rail on), the four-state reset check (698 cycles) and the
 clock check (utilization 56.5%, SLVT 6.0%, clk insertion 323.8 to 414.3 ps,
 skew 90.5 ps, pclk skew 5.5 ps, port flops within 23.1 ps of their 366.3 ps
 mean, all from the extracted SPEF).
+
+10 P8: hold closed on P7's routed database
+------------------------------------------
+
+Run P8 is the ECO stage of commit 4f505f3 on P7's routed database, with no
+new placement or routing. After the macro clock buffers and the setup swaps,
+the stage now takes the cells on each path that misses hold at FF (or has
+less than 2 ps) to the next slower threshold, where every output of the cell
+has at least 40 ps of setup slack. One round moved 27 cells from LVT to RVT:
+the 16 classifier flops that launch the forward data into the hold store's
+write data, and 11 buffers on the same paths. A swap keeps the footprint and
+the pins, so no cell moved and no wire changed, and the layout picture is
+the same as P7's.
+
+.. code-block:: text
+
+   eco: after 163 swaps (0 refused for hold) setup WNS 12.3 ps, TNS 0.0 ps, hold WNS -4.5 ps
+   eco: hold round 1: 16 endpoints under 2 ps, 27 cells to a slower threshold; setup WNS 12.3 ps, TNS 0.0 ps, hold WNS 2.1 ps
+   eco: SLVT share 6.0% of 84061 core cells
+
+.. table:: P7 and P8 at sign-off
+
+   ============================== ================ ================
+   Figure                         P7               P8
+   ============================== ================ ================
+   setup slack, SS                +12.3 ps         +12.3 ps
+   hold slack, FF                 -4.5 ps          +2.1 ps
+   hold endpoints missing         8 of 27,159      0
+   power, workload                113.47 mW        113.47 mW
+   verdict                        FAIL (slack)     PASS
+   ============================== ================ ================
+
+The whole sign-off run of record (``signoff run signoff/normalizer.toml -j 8
+--record``, commit 4f505f3 with an empty pending list) passed all 28 checks
+that apply, and a second run with ``--release`` passed all 29, the figures
+record included. The run of record used the stage before its unused routing
+mode was removed; the stage of commit 4f505f3, run again into a separate
+variant, gave the same netlist and DEF. The verdict lines are in ``runs/p8_signoff.txt``.
+
+The port register skew of sign-off, over all 853 port registers of ``clk``,
+is 26.7 ps at SS and 30.3 ps at FF (limit 47.2 ps). The clock check, over the
+671 ingress and egress port flops that the specification balances, gives
+23.1 ps at SS and 27.2 ps at FF against 30 ps. The fast corner weighs the
+wires more against the cells, which spreads the arrivals.
+
+Two weaknesses stay. The estimates before routing did not show the macros'
+late clocks (+10.0 ps of hold after repair at global route, -11.8 ps on the
+routed database), so hold at the macros is only known after extraction, and
+the margin left at FF is 2.1 ps. The incremental detailed route of the ECO
+stage did not converge on this design, so a later change that needs new
+cells or wires has no scripted stage yet.

@@ -13,10 +13,10 @@ normalizer,core_area_um2,42515.3
 normalizer,die_area_um2,44423.5
 normalizer,excepted_endpoints,3008
 normalizer,exceptions,20
-normalizer,hold_slack_ns,-0.004479
+normalizer,hold_slack_ns,0.002115
 normalizer,max_delays_ns,0.943
 normalizer,period_ns,0.943
-normalizer,power_mw,113.469
+normalizer,power_mw,113.467
 normalizer,setup_slack_ns,0.012275
 normalizer,synth_cells,80976
 normalizer,timed_endpoints,110338
