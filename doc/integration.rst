@@ -207,5 +207,11 @@ Each Liberty file is written in a session with that corner alone, because a
 session with both corners gives the fast view the slow clock-to-output and
 hides hold misses at chip level. The views are timed without the input
 driver of the block's own constraints, since a timing model would count the
-clock port's driver into every arc. The SRAM views behind these files are typical
-only, so every timing figure involving the macros is an estimate.
+clock port's driver into every arc. The timing model tool writes the supply
+ports as signal inputs, so ``flow/liberty_supplies.py`` turns them into
+pg_pins (VDD and VDD_SW primary power, VSS primary ground) with a voltage map
+at the corner's voltage. ``make check-views`` reads the LEF and both Liberty
+files back: every LEF signal pin with its direction, the supplies as pg_pins,
+the same 832 delay tables in both files, and every fast delay below the slow
+one (0.46 to 0.62 of it on run P8). The SRAM views behind these files are
+typical only, so every timing figure involving the macros is an estimate.

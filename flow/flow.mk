@@ -150,7 +150,8 @@ flow-ci:
 
 # ------------------------------------------------------------------ hand-off
 # GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner,
-# written from the routed database into build/views.
+# written from the routed database into build/views. The Liberty models get
+# their supplies as pg_pins.
 FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
 
 .PHONY: views
@@ -158,4 +159,5 @@ views:
 	for corner in slow fast; do \
 		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) VIEWS_SDC_FILE=flow/sdc/views.sdc || exit 1; \
+		$(FLOW_PYTHON) $(FLOW_ROOT)/flow/liberty_supplies.py $(FLOW_VIEWS)/normalizer_$$corner.lib || exit 1; \
 	done

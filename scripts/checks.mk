@@ -19,7 +19,7 @@ CLOCK_SPEF    ?= $(wildcard $(basename $(CLOCK_DB)).spef)
 
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks check-scan-flush check-power-cycle check-xcheck check-clock
+.PHONY: checks check-scan-flush check-power-cycle check-xcheck check-clock check-views
 checks: check-scan-flush check-power-cycle check-xcheck check-clock
 
 # ------------------------------------------------------------------ simulations
@@ -75,3 +75,22 @@ check-clock:
 		echo "CLOCK FAIL: the selftest with tightened limits did not fail"; exit 1; \
 	fi; \
 	echo "CLOCK PASS on $(CLOCK_DB) in $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------ hand-off views
+# The views of make views, read back; with the corners swapped they must fail.
+CHECK_VIEWS ?= $(CHECK_ROOT)/build/views
+
+check-views:
+	@mkdir -p $(CHECK_WORK)
+	@python3 $(CHECK_ROOT)/scripts/check_views.py $(CHECK_VIEWS)/normalizer.lef \
+		$(CHECK_VIEWS)/normalizer_slow.lib $(CHECK_VIEWS)/normalizer_fast.lib | tee $(CHECK_WORK)/check_views.log; \
+	status=$${PIPESTATUS[0]}; \
+	python3 $(CHECK_ROOT)/scripts/check_views.py $(CHECK_VIEWS)/normalizer.lef \
+		$(CHECK_VIEWS)/normalizer_fast.lib $(CHECK_VIEWS)/normalizer_slow.lib > $(CHECK_WORK)/check_views_selftest.log; \
+	selftest=$$?; \
+	[ $$status -eq 0 ] || { echo "VIEWS FAIL, see $(CHECK_WORK)/check_views.log"; exit 1; }; \
+	if [ $$selftest -ne 0 ] && grep -q 'not faster in the fast view' $(CHECK_WORK)/check_views_selftest.log; then \
+		echo "VIEWS selftest: the corners swapped fail as they must"; \
+	else \
+		echo "VIEWS FAIL: the selftest with the corners swapped did not fail"; exit 1; \
+	fi

@@ -9,7 +9,7 @@ is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed design of run P7 (runs/runs.rst): ingress at the
+The picture is the routed design of runs P7 and P8 (runs/runs.rst): ingress at the
 west edge with the context macro in the south-west corner, the reorder region
 (outlined) with the four hold macros and the descriptor macro in the north, the
 four digest banks in the north-east, the forward band and the egress flops in
@@ -17,40 +17,38 @@ the south and east.
 
 ## Status
 
-The block is **not signed off**: one item is open. The RTL is frozen
-(specification, section 11.4). Run P7 took the frozen RTL through the flow of
-commit 8d837c7 to GDS, with an ECO stage on the routed database, and its whole
-sign-off run met setup in every mode (+12.3 ps at SS), DRC, LVS, the
-electrical limits, static IR on all three rails, crossings, equivalence, the
-register-by-register comparison with the RTL and gate-level simulation. It
-misses hold at FF by 4.5 ps at 8 of 27,159 endpoints, the hold store's write
-data inputs, whose macros are clocked late through their clock buffers at the
-end of long routed wires (design review C10). The ECO fixes for it need an
-incremental detailed route, which did not converge on this design; the miss
-stands in `signoff/pending` with its figure. The project's own checks (scan
-flush, power cycle, four-state reset, clock tree) all pass on P7's final
-database.
+The block is **signed off**: the whole `signoff run` of run P8 ends in
+SIGNOFF PASS (28 checks), and so does a run with `--release` (29), with
+nothing in `signoff/pending`. The RTL is frozen (specification, section
+11.4). Run P7 took the frozen RTL through the flow to GDS; run P8 is the ECO
+stage of commit 4f505f3 on P7's routed database, which closed the last hold
+misses at FF by moving 27 cells to a slower threshold in place (design review
+C10). The project's own checks (scan flush, power cycle, four-state reset,
+clock tree at SS and FF) all pass on P8's final database. The hand-off views
+were rebuilt from it.
 
-Open work, in order:
+Open work and known weaknesses:
 
-- Hold at FF (design review C10): the macro clock buffers are to stand beside
-  their tree nets at the clock tree stage and drive the long wire, so that
-  the estimates before routing see the macros' latency; that needs a new run
-  from the clock tree.
-- The ECO stage's routing mode (`ECO_ROUTE = 1`: hold buffers, resized cells,
-  stub nets) did not converge on P7 (1,040 and 399 violations left, and a
-  DRT-1231 stop on one scan-enable pin on every attempt); it is off by
-  default and is not part of the run of record.
-- The hand-off views were rebuilt from P7's final database (`make views`:
-  GDS, LEF, netlist, SDC, Liberty and SPEF at the slow and fast corners) but
-  not read back into a chip-level check.
+- Hold at FF has 2.1 ps of margin. The estimates before routing did not show
+  the macros' late clocks (+10.0 ps at global route, -11.8 ps once routed),
+  so hold at the macro inputs is only known after extraction.
+- The ECO stage changes only thresholds. Its incremental detailed route (hold
+  buffers, stronger macro clock buffers) did not converge on P7 (1,040 and
+  399 violations left) and was removed, so a later change that needs new
+  cells or wires has no scripted stage.
+- The hand-off views are read back by `make check-views` (pins and
+  directions against the LEF, supplies as pg_pins, the same arcs at both
+  corners, every fast delay below the slow one), but have not been timed in
+  a chip-level netlist.
+- Sign-off's port register skew at FF is 30.3 ps over all 853 port registers
+  of `clk` (limit 47.2 ps); the 671 ingress and egress port flops that the
+  specification balances lie within 27.2 ps of their mean.
 
-CI on a clean clone of the flow at commit f2655ec (the same checks as now)
-passed in 25 minutes on 7 cores.
+CI on a clean clone at commit 4f505f3 (the flow and checks as now) is running at the time of writing; its result is given below when known.
 
-Figures below are from run P7 at this commit unless a row names another run;
-bench, mutant and coverage figures are of the frozen RTL. Figures that
-involve the SRAMs rest on the kit's typical-only fakeram views with a 10%
+Figures below are from runs P7 and P8 at this commit unless a row names
+another run; bench, mutant and coverage figures are of the frozen RTL. Figures
+that involve the SRAMs rest on the kit's typical-only fakeram views with a 10%
 derate, so timing, power and drop are estimates.
 
 | Target | Specification | Measured | Run | State |
@@ -65,18 +63,18 @@ derate, so timing, power and drop are estimates.
 | Synthesized cells | planned 48,000 (ceiling 96,000) | 80,967 (R5); 80,976 with the state encodings kept (P7) | runs R5, P7 | within the ceiling; planned size corrected in the specification |
 | Utilization | 54% | 54.8% at the floorplan (56.5% routed, with tree and repair) | R5, P7 | met; outline fixed at RTL freeze |
 | Placed setup WNS, func, SS | no worse than -47 ps | +12.2 ps | run R5, detailed placement | met |
-| Routed setup, every mode, SS | no violation | +12.3 ps | run P7, sign-off | met |
-| Hold, every mode, SS and FF | no violation | -4.5 ps at FF (8 endpoints, hold store write data) | run P7, sign-off | open, pending |
-| SLVT share | at most 32% of cells | 6.0% | run P7, `make check-clock` | met |
-| Port registers about their mean arrival | within 30 ps (in_, out_, ev_) | 23.1 ps (sign-off: 26.7 ps at SS, limit 47.2) | run P7, `make check-clock` | met |
-| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 23.8 ps at TT (limit 60) | run P7, sign-off | met |
-| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.26%, 1.45%, 2.05% | run P7, sign-off | met (estimate) |
-| Power, full-rate workload | recorded | 113.5 mW | run P7, sign-off | estimate |
-| DRC, LVS | kit deck clean | clean | run P7, sign-off | met |
-| Final netlist against the RTL | proved | equal; 66 of 40,961 points (digest partial CRCs) rest on random runs | run P7, sign-off | met |
-| Scan shift through every chain | all 16 chains | pass, 1,180 shift cycles | run P7, `make check-scan-flush` | met |
-| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | run P7, `make check-power-cycle` | met |
-| Four-state reset check | no unknown control output | pass, 698 cycles | run P7, `make check-xcheck` | met |
+| Routed setup, every mode, SS | no violation | +12.3 ps | run P8, sign-off | met (estimate) |
+| Hold, every mode, SS and FF | no violation | +2.1 ps at FF (-4.5 ps in P7) | run P8, sign-off | met (estimate) |
+| SLVT share | at most 32% of cells | 6.0% | run P8, `make check-clock` | met |
+| Port registers about their mean arrival | within 30 ps (in_, out_, ev_) | 23.1 ps at SS, 27.2 ps at FF (sign-off, all 853 `clk` port registers: 26.7 and 30.3 ps, limit 47.2) | run P8, `make check-clock`, sign-off | met |
+| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 23.8 ps at TT (limit 60) | run P8, sign-off | met |
+| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.26%, 1.45%, 2.05% | run P8, sign-off | met (estimate) |
+| Power, full-rate workload | recorded | 113.5 mW | run P8, sign-off | estimate |
+| DRC, LVS | kit deck clean | clean | run P8, sign-off | met |
+| Final netlist against the RTL | proved | equal; 66 of 40,961 points (digest partial CRCs) rest on random runs | run P8, sign-off | met |
+| Scan shift through every chain | all 16 chains | pass, 1,180 shift cycles | run P8, `make check-scan-flush` | met |
+| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | run P8, `make check-power-cycle` | met |
+| Four-state reset check | no unknown control output | pass, 698 cycles | run P8, `make check-xcheck` | met |
 
 ## Building and testing
 
@@ -91,10 +89,11 @@ needs the Debian package rumur.
 | `make test` | `signoff run signoff/normalizer.toml --only lock,design,bench,mutants,coverage` |
 | `make flow-ci` | a clean run through global placement and the floorplan, constraint and supply checks |
 | `make early` | `signoff run --early` on the globally placed database |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`), whose database and GDS are the block's |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks (hours) |
-| `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`: Vt swaps in place), whose database and GDS are the block's |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SDC, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks, views included (hours) |
+| `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF |
+| `make check-views` | the hand-off LEF and Liberty views read back |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` should be a link to a folder outside the checkout (it is not
