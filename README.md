@@ -44,7 +44,9 @@ Open work and known weaknesses:
   of `clk` (limit 47.2 ps); the 671 ingress and egress port flops that the
   specification balances lie within 27.2 ps of their mean.
 
-CI on a clean clone at commit 4f505f3 (the flow and checks as now) is running at the time of writing; its result is given below when known.
+CI (`.ci/run`) on a clean clone at commit 4f505f3 passed in 20 minutes with
+an empty HOME. The commits after it change the hand-off views, the own checks
+and documents, none of which CI runs.
 
 Figures below are from runs P7 and P8 at this commit unless a row names
 another run; bench, mutant and coverage figures are of the frozen RTL. Figures
@@ -98,9 +100,9 @@ needs the Debian package rumur.
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run` took
-27 minutes on a clean clone with empty HOME, with the flow held to 4 threads
-and the test to 3 jobs while other runs shared the machine; by default the
-flow takes cores 0 to 7 and the test cores 8 to 14. A detailed
+20 minutes on a clean clone with empty HOME, with the flow on cores 0 to 7
+and the test on cores 8 to 13; by default the flow takes cores 0 to 7 and the
+test cores 8 to 14. A detailed
 route of this design takes about 55 minutes and 32 GB at 8 threads; two do not
 fit side by side in 47 GB.
 
