@@ -44,9 +44,8 @@ Open work and known weaknesses:
   of `clk` (limit 47.2 ps); the 671 ingress and egress port flops that the
   specification balances lie within 27.2 ps of their mean.
 
-CI (`.ci/run`) on a clean clone at commit 4f505f3 passed in 20 minutes with
-an empty HOME. The commits after it change the hand-off views, the own checks
-and documents, none of which CI runs.
+CI (`.ci/run`) on a clean clone with an empty HOME passed at commit 4f505f3
+in 20 minutes and at commit 7d33a5c (the flow and checks as now) in 25.
 
 Figures below are from runs P7 and P8 at this commit unless a row names
 another run; bench, mutant and coverage figures are of the frozen RTL. Figures
