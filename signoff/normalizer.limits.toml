@@ -83,3 +83,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_inorder_beats_per_100_clocks"
 min    = 99.0
+
+# Outline fixed at RTL freeze: die of 295.9 x 150.1 um around the core of
+# 291.6 x 145.8 um that the frozen RTL's area gives at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 44424
