@@ -134,6 +134,19 @@ flow-bumps:
 	cd $(FLOW_ROOT) && BUMPS_DB=$(ORFS_RESULTS)/2_floorplan.odb BUMPS_OUT=$(FLOW_ROOT)/flow/power_sources.toml \
 		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/bumps.tcl
 
+# ------------------------------------------------------------------ picture
+# Regenerates the README's layout picture: cells coloured by unit, macros,
+# the VDD_SW region and no routing.
+LAYOUT_DB    ?= $(ECO_RESULTS)/6_final.odb
+LAYOUT_PNG   ?= $(FLOW_ROOT)/runs/layout_routed.png
+LAYOUT_CELLS  = $(FLOW_WORK)/picture/$(notdir $(basename $(LAYOUT_PNG))).txt
+
+.PHONY: picture
+picture:
+	mkdir -p $(dir $(LAYOUT_CELLS))
+	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CELLS=$(LAYOUT_CELLS) $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/layout_cells.tcl
+	taskset -c $(FLOW_CPUS) klayout -zz -r $(FLOW_ROOT)/scripts/layout_png.py -rd cells=$(LAYOUT_CELLS) -rd png=$(LAYOUT_PNG)
+
 # ------------------------------------------------------------------ CI
 # A clean run from synthesis through global placement, then the checks on
 # the placed database.

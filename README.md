@@ -9,11 +9,17 @@ is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed design of runs P7 and P8 (runs/runs.rst): ingress at the
-west edge with the context macro in the south-west corner, the reorder region
-(outlined) with the four hold macros and the descriptor macro in the north, the
-four digest banks in the north-east, the forward band and the egress flops in
-the south and east.
+The picture is the routed database of run P8 (runs/runs.rst) with the routing
+hidden and the standard cells coloured by the unit they belong to. The
+classifier takes the west edge, with the context macro in the south-west
+corner, and carries the forward band along the south. The VDD_SW region
+(outlined) holds the four hold macros, the descriptor macro and the hold and
+release logic in the north. The four digest banks stand in the north-east and
+the egress merge along the east edge. Fillers, taps and tie cells are not
+drawn. Synthesis leaves most combinational cells without a unit name, so each
+of them is given the unit of the cells it drives (or else of its drivers), and
+the tool's clock tree and repair buffers are drawn as other. `make picture`
+redraws it.
 
 ## Status
 
@@ -96,6 +102,7 @@ needs the Debian package rumur.
 | `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF |
 | `make check-views` | the hand-off LEF and Liberty views read back |
 | `make model` | the Murphi models (outside CI) |
+| `make picture` | redraws `runs/layout_routed.png` from the final database (`LAYOUT_DB=X.odb` and `LAYOUT_PNG=Y.png` for another) |
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run` took
