@@ -149,15 +149,24 @@ flow-ci:
 	echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"
 
 # ------------------------------------------------------------------ hand-off
-# GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner,
-# written from the routed database into build/views. The Liberty models get
-# their supplies as pg_pins.
+# GDS, abstract LEF, netlist, Liberty and SPEF for each corner, and the SDC of
+# each mode, written from the routed database into build/views. The Liberty
+# models get their supplies as pg_pins.
 FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
+VIEWS_LOGS  = $(FLOW_WORK)/logs/asap7/normalizer/$(ECO_VARIANT)
 
 .PHONY: views
 views:
+	@start=$$(date +%s); \
 	for corner in slow fast; do \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) VIEWS_SDC_FILE=flow/sdc/views.sdc || exit 1; \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) VIEWS_SDC_FILE=flow/sdc/views.sdc > /dev/null || \
+			{ echo "views: failed, see $(VIEWS_LOGS)/views_$$corner.log"; exit 1; }; \
 		$(FLOW_PYTHON) $(FLOW_ROOT)/flow/liberty_supplies.py $(FLOW_VIEWS)/normalizer_$$corner.lib || exit 1; \
-	done
+	done; \
+	for mode in $(SDC_MODES); do \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
+			VIEWS_MODE=$$mode VIEWS_DIR=$(FLOW_VIEWS) > /dev/null || \
+			{ echo "views: failed, see $(VIEWS_LOGS)/views_$$mode.log"; exit 1; }; \
+	done; \
+	echo "views: written to $(FLOW_VIEWS) in $$(( $$(date +%s) - start )) s"
