@@ -34,7 +34,7 @@ early:
 signoff: final views
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/normalizer || status=1; \
-	$(MAKE) --no-print-directory -k checks check-views || status=1; \
+	$(MAKE) --no-print-directory -k checks check-views check-chip || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- parts

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk: netlist simulations and clock tree checks
+# checks.mk: netlist simulations, clock tree and hand-off view checks
 # ==============================================================================
 
 CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -19,7 +19,7 @@ CLOCK_SPEF    ?= $(wildcard $(basename $(CLOCK_DB)).spef)
 
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks check-scan-flush check-power-cycle check-xcheck check-clock check-views
+.PHONY: checks check-scan-flush check-power-cycle check-xcheck check-clock check-views check-chip
 checks: check-scan-flush check-power-cycle check-xcheck check-clock
 
 # ------------------------------------------------------------------ simulations
@@ -94,3 +94,25 @@ check-views:
 	else \
 		echo "VIEWS FAIL: the selftest with the corners swapped did not fail"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------ chip level
+# Two models of the block in a chip netlist, timed with the port budgets and
+# compared with the block's own sign-off at SS and FF. With each corner given
+# the other corner's model it must fail.
+CHECK_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/normalizer
+
+check-chip:
+	@mkdir -p $(CHECK_WORK)
+	@start=$$(date +%s); \
+	taskset -c $(CHECK_CPUS) python3 $(CHECK_ROOT)/scripts/check_chip.py $(CHECK_VIEWS) $(CHECK_SIGNOFF) \
+		$(CHECK_WORK)/chip > $(CHECK_WORK)/check_chip.log 2>&1; status=$$?; \
+	cat $(CHECK_WORK)/check_chip.log; \
+	taskset -c $(CHECK_CPUS) python3 $(CHECK_ROOT)/scripts/check_chip.py $(CHECK_VIEWS) $(CHECK_SIGNOFF) \
+		$(CHECK_WORK)/chip_swapped --swap > $(CHECK_WORK)/check_chip_selftest.log 2>&1; selftest=$$?; \
+	[ $$status -eq 0 ] || { echo "CHIP FAIL, see $(CHECK_WORK)/check_chip.log"; exit 1; }; \
+	if [ $$selftest -eq 1 ] && grep -q 'apart (tolerance' $(CHECK_WORK)/check_chip_selftest.log; then \
+		echo "CHIP selftest: the corners swapped fail as they must ($$(grep -o '[0-9]* failures' $(CHECK_WORK)/check_chip_selftest.log))"; \
+	else \
+		echo "CHIP FAIL: the selftest with the corners swapped did not fail, see $(CHECK_WORK)/check_chip_selftest.log"; exit 1; \
+	fi; \
+	echo "CHIP PASS on $(CHECK_VIEWS) in $$(( $$(date +%s) - start )) s"
