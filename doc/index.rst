@@ -21,7 +21,7 @@ before it fills. Its documents are listed below.
                                  resets and power handshake as seen from outside
    `Design review`_              review findings, fixes and covering tests
    `Integration notes`_          pins, clocks, power controller, bumps, UPF, scan,
-                                 BIST and hand-off views for chip integration
+                                 BIST, hand-off views and their chip-level timing
    `Models`_                     protocol models of the ordering rules and their
                                  results
    `Verification`_               testbench runs and what each covers

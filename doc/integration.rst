@@ -9,11 +9,11 @@ Fragment Normalizer Integration Notes
 -------
 
 The normalizer is a hard block with two supply domains, placed once for each
-200G port between the packet parser and the inspection engine. Its core is a
-rectangle of about 262 x 131 um with the long side east-west (estimate, the
-exact outline is in the LEF). Ingress enters on the west edge, egress and
-events leave on the east edge, and every other pin is on the south edge. The
-north edge has no pins.
+200G port between the packet parser and the inspection engine. Its die is
+295.9 x 150.1 um around a core of 291.6 x 145.8 um, with the long side
+east-west, and the LEF gives the exact outline. Ingress enters on the west
+edge, egress and events leave on the east edge, and every other pin is on the
+south edge. The north edge has no pins.
 
 The block is placed with its west edge toward the parser. The parser sits
 across the die's centre, and the 613 ps outside budget of the ingress pins is
@@ -54,14 +54,17 @@ The block takes two clocks and two resets, as listed below.
 
 .. table:: Clocks and resets
 
-   ======== ============================================================
-   Pin      Requirement
-   ======== ============================================================
-   clk      943 ps in function, 10 ns in scan shift
-   pclk     10 ns, asynchronous to ``clk``
-   rst_n    low for at least 40 ns, with ``clk`` and ``pclk`` running
-   presetn  low for at least 40 ns, with ``clk`` and ``pclk`` running
-   ======== ============================================================
+   ======== ======================================= ============================================
+   Pin      Source                                  Requirement
+   ======== ======================================= ============================================
+   clk      the chip's core clock tree, shared      943 ps in function, 10 ns in scan shift
+            with the parser and inspection engine
+   pclk     the chip's APB clock                    10 ns, asynchronous to ``clk``
+   rst_n    the chip's core reset                   low for at least 40 ns, with ``clk`` and
+                                                    ``pclk`` running
+   presetn  the chip's APB reset                    low for at least 40 ns, with ``clk`` and
+                                                    ``pclk`` running
+   ======== ======================================= ============================================
 
 Both clocks must run while a reset is low, because every flop past the reset
 synchronizers resets synchronously. Either reset may be asserted alone, and its
@@ -69,11 +72,25 @@ effect on the other domain is given in the Interface document, section 7. After
 ``rst_n`` rises, ``in_ready`` stays low for at most 200 clocks while the block
 opens every flow.
 
-The port budgets assume that the block's port flops and the registers outside
-are clocked at the same time. The block's own insertion delay from the ``clk``
-pin to its port flops is in its Liberty view, and the chip's tree must deliver
-``clk`` to the block that much earlier than to the registers at the other end
-of the stream. The measured insertion is given in the README's results table.
+The port budgets count from the block's mean clock arrival over its
+registers, so the registers at the other end of each stream must be clocked at
+that time. The chip's tree must therefore deliver ``clk`` and ``pclk`` to the
+block's pins earlier than to those registers by the arrivals listed below
+(sign-off of run P8, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
+views give the spread of the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path``.
+
+.. table:: Mean clock arrival behind the pin
+
+   ====== ======== ========
+   Clock  SS       FF
+   ====== ======== ========
+   clk    336.7 ps 198.8 ps
+   pclk   79.5 ps  46.4 ps
+   ====== ======== ========
+
+The ingress and egress port flops lie within 30 ps of the mean over the port
+flops alone, which is 366.3 ps at SS and 218.2 ps at FF.
 
 4 Power controller
 ------------------
@@ -102,30 +119,70 @@ requested clamps the domain at once and is counted as a power fault.
 ``sw_sleep_ack`` comes from a flop on ``clk`` and must be synchronized by the
 controller. VDD_SW must be on during scan and memory BIST.
 
+The timing of the handshake is listed below in ``clk`` cycles.
+
+.. table:: Power handshake timing
+
+   ======================================== ==============================================
+   Item                                     Value
+   ======================================== ==============================================
+   ``sw_sleep_req``, ``sw_pwr_good`` to     2 to 3 cycles, two-flop synchronizers
+   the sequencer
+   raw ``sw_pwr_good`` fall to clamps       within 943 ps (bounded in every mode)
+   closed
+   ``sw_sleep_req`` high to                 at least 11 cycles (synchronizer, 8 cycles to
+   ``sw_sleep_ack`` high                    settle), longer while a release finishes
+                                            its piece
+   ``sw_pwr_good`` high, ``sw_sleep_req``   at least 24 cycles (synchronizer, 16 cycles
+   low to ``sw_sleep_ack`` low              of domain reset, 4 cycles to wake), longer
+                                            while the hold manager builds its free list
+   shortest level of either input           2 cycles (1.9 ns), so the synchronizer sees it
+   ======================================== ==============================================
+
 While the domain is off, early segments are dropped and counted, and in-order
 forwarding and the digest checks go on. This is the product's drop-on-gap mode.
 
 5 Bumps and power grid
 ----------------------
 
-Power arrives through bumps on a 40 um grid over the block, on M9. The sites
-over the reorder region (north, x about 25 to 155 um) carry VDD_SW and VSS
-only, and the others VDD and VSS. The bump sites are listed below.
+Power arrives through 32 bumps on a 40 um grid over the block, each modelled as
+its 16 um pad on the M9 straps. Nine sites lie wholly over the reorder region
+(x 27.2 to 157.8 um, y 47.8 um to the top), and they carry VDD_SW and VSS only.
+Every other site carries VDD or VSS, and a site across the region's edge carries
+VSS. The rails and what they serve are listed below.
+
+.. table:: Rails
+
+   ======= ===== ===================================================================
+   Rail    Sites What it serves
+   ======= ===== ===================================================================
+   VDD     11    PD_AON: every cell outside u_switched, the clamps, the context
+                 macro and the four digest banks
+   VDD_SW  6     PD_SW: u_switched, with the four hold macros and the descriptor
+                 macro
+   VSS     15    both domains, one net joined in metal across the region's boundary
+   ======= ===== ===================================================================
+
+The sites are listed below by row, north row first, as pad centres in die
+coordinates. The columns stand at x = 12, 52, 92, 132, 172, 212, 252 and
+292 um.
 
 .. table:: Bump sites
 
-   ================ ======== =============================================
-   Area             Sites    Nets
-   ================ ======== =============================================
-   reorder region   9        6 VDD_SW, 3 VSS
-   rest of the core about 12 VDD and VSS
-   ================ ======== =============================================
+   ====== ====== ====== ====== ====== ====== ====== ====== ======
+   y (um) 12     52     92     132    172    212    252    292
+   ====== ====== ====== ====== ====== ====== ====== ====== ======
+   138    VSS    VDD_SW VSS    VDD_SW VSS    VDD    VSS    VDD
+   98     VDD    VDD_SW VDD_SW VSS    VDD    VSS    VDD    VSS
+   58     VSS    VSS    VDD_SW VDD_SW VSS    VDD    VSS    VDD
+   18     VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+   ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The chip's bump grid must match the block's, whose sites are given by the feed
-points that the flow writes for sign-off. VSS is one net, joined in metal
-across the region's boundary. The static IR limit of 2.4% at the workload's
-power applies from the block's bump pads down, and the drop in the package and
-the bumps themselves belongs to the chip's share. Signals never use M8 or M9.
+The chip's bump grid must match these sites. ``flow/bumps.tcl`` derives them from
+the block's grid, and ``flow/power_sources.toml`` holds the feed points that
+sign-off uses. The static IR limit of 2.4% at the workload's power applies from
+the block's bump pads down, and the drop in the package and the bumps themselves
+belongs to the chip's share. Signals never use M8 or M9.
 
 6 UPF
 -----
@@ -145,10 +202,19 @@ listed below.
    ======== ================= ========== ====================================
 
 The block contains no power switch. Isolation is done by its own AND-gate
-clamps (u_clamp) on PD_AON, so an output of PD_SW reads 0 while clamped. Both
-domains run at the same voltage, so there are no level shifters. At chip level,
-VDD_SW connects to the switched supply of the power controller and VDD to the
-always-on supply.
+clamps (u_clamp) on PD_AON, whose enable is ``u_power/sw_clamp``, so an output
+of PD_SW reads 0 while clamped. Both domains run at the same voltage, so there
+are no level shifters. The block's power states are FULL (both domains on) and
+DROP_GAPS (PD_SW off).
+
+The chip's UPF loads ``flow/normalizer.upf`` into the scope of each instance
+and connects the supply ports. VDD goes to the always-on supply, VSS to ground
+and VDD_SW to the switched supply of the power controller, one switch for each
+instance. The controller's switch is its own UPF power switch, controlled by
+the controller's logic. It talks to the block only through ``sw_sleep_req``,
+``sw_sleep_ack`` and ``sw_pwr_good``, which are ordinary signal ports on
+PD_AON. The switch may turn VDD_SW off only in the chip's state that maps to
+DROP_GAPS, which the controller enters after ``sw_sleep_ack`` (section 4).
 
 7 Scan
 ------
@@ -166,8 +232,9 @@ The block has 16 scan chains, stitched in the layout. They shift at 10 ns with
    scan_in[15]     scan_out[15]    pclk    VDD
    =============== =============== ======= ========
 
-The chain lengths are set by the layout and are given in the README's results
-table. The scan flops have only an inverted output, so data may come out
+The chains of run P8 hold 909 or 910 flops on ``clk`` and VDD, 650, 651 and
+651 on VDD_SW, and 81 on ``pclk``. Scan is entered with ``scan_mode`` at 1 and
+VDD_SW on, and shift with ``scan_en`` at 1, both clocks at 10 ns. The scan flops have only an inverted output, so data may come out
 inverted, depending on the number of flops in a chain. While ``scan_mode`` is 1
 the clamps are open and ``sw_sleep_ack`` holds its value, and VDD_SW must be
 on. Every clock gate is transparent while ``scan_en`` is 1.
@@ -176,9 +243,9 @@ on. Every clock gate is transparent while ``scan_en`` is 1.
 -------------
 
 Memory BIST runs March C- on all ten macros at ``clk`` and is controlled over
-the APB. It is started by a write to BIST_CTRL, STATUS shows it running and
-done, and BIST_FAIL shows the failing macros, as the Interface document gives
-in section 6. BIST may be started only while ``in_valid`` is 0 and VDD_SW is
+the APB, with ``scan_mode`` and ``scan_en`` at 0. It is started by a write of 1
+to BIST_CTRL, STATUS shows it running and done, and BIST_FAIL shows the failing
+macros, as the Interface document gives in section 6. BIST may be started only while ``in_valid`` is 0 and VDD_SW is
 on. It destroys the contents of every macro, so the held pieces are lost and
 the block opens every flow again afterwards.
 
@@ -190,28 +257,133 @@ the block opens every flow again afterwards.
 
 .. table:: Hand-off views
 
-   ======== =====================================================================
-   View     Content
-   ======== =====================================================================
-   GDS      the routed layout
-   LEF      outline, pins, obstructions and supply pins
-   Liberty  port timing at the slow and fast corners, one file for each
-   netlist  Verilog of the final layout, with scan
-   SPEF     parasitics at the slow and fast corners
-   SDC      the func mode as the views were timed (``normalizer.sdc``); the
-            four modes func, func_swoff, shift and mbist are in ``flow/sdc``
-   UPF      ``flow/normalizer.upf``
-   ======== =====================================================================
+   =========================== ======================================================
+   File                        Content
+   =========================== ======================================================
+   ``normalizer.gds``          the routed layout
+   ``normalizer.lef``          outline, pins, obstructions and supply pins
+   ``normalizer_slow.lib``,    timing models at SS and FF, supplies as pg_pins
+   ``normalizer_fast.lib``
+   ``normalizer.v``            Verilog of the final layout, with scan
+   ``normalizer_slow.spef``,   parasitics for SS and FF
+   ``normalizer_fast.spef``
+   ``normalizer_func.sdc``,    the constraints of each mode, as read on the routed
+   ``normalizer_func_swoff.    block (propagated clocks, port budgets tied to the
+   sdc``, ``normalizer_shift.  register nearest the mean clock arrival at SS and FF)
+   sdc``, ``normalizer_mbist.
+   sdc``
+   UPF                         ``flow/normalizer.upf``
+   =========================== ======================================================
 
 Each Liberty file is written in a session with that corner alone, because a
-session with both corners gives the fast view the slow clock-to-output and
-hides hold misses at chip level. The views are timed without the input
-driver of the block's own constraints, since a timing model would count the
-clock port's driver into every arc. The timing model tool writes the supply
-ports as signal inputs, so ``flow/liberty_supplies.py`` turns them into
-pg_pins (VDD and VDD_SW primary power, VSS primary ground) with a voltage map
-at the corner's voltage. ``make check-views`` reads the LEF and both Liberty
-files back: every LEF signal pin with its direction, the supplies as pg_pins,
-the same 832 delay tables in both files, and every fast delay below the slow
-one (0.46 to 0.62 of it on run P8). The SRAM views behind these files are
-typical only, so every timing figure involving the macros is an estimate.
+session with both corners gives the fast view the slow clock-to-output. The
+models are timed on the extracted parasitics, without the input driver of the
+block's own constraints, since a timing model would count the clock port's
+driver into every arc. Their setup, hold and clock-to-output figures are
+nominal, without the 5% OCV of sign-off. An output keeps only its latest
+clock-to-output delay, so hold at ``apb_pready``, whose paths differ by about
+240 ps at SS, is 167 ps too optimistic in the SS model. Its sign-off hold slack
+is 119.4 ps at SS and 56.0 ps at FF. The kit has one extraction rule set, so
+both SPEF files hold the same parasitics.
+
+The timing model tool writes the supply ports as signal inputs, so
+``flow/liberty_supplies.py`` turns them into pg_pins (VDD and VDD_SW primary
+power, VSS primary ground) with a voltage map at the corner's voltage. ``make
+check-views`` reads the LEF and both Liberty files back: every LEF signal pin
+with its direction, the supplies as pg_pins, the same delay tables in both
+files, and every fast delay below the slow one.
+
+10 Chip-level timing
+--------------------
+
+``make check-chip`` times the views as the chip does and compares every port's
+slack with the block's own sign-off. ``tests/cases/chip_two_ports.v`` holds two
+normalizer instances, one for each 200G port, with every pin on a chip port and
+each instance's ``clk`` and ``pclk`` on ports of their own. OpenSTA reads it
+with the Liberty model of the corner and the kit's buffer library, and
+``scripts/check_chip.tcl`` constrains it as follows:
+
+- ``clk`` and ``pclk`` are propagated clocks from the chip ports, with the
+  block's uncertainties (30 ps setup, 8 ps hold) and 5% OCV on every cell.
+- Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with
+  10 fF, as the limits file gives.
+- The budgets of the limits file (613 ps on ``in_*``, 424 ps on ``out_*`` and
+  ``ev_*``, 4 ns on ``apb_*`` with ``pclk``) are set on virtual clocks that
+  stand for the registers outside, clocked at the mean arrival of section 3
+  with 5% early and late.
+
+``scripts/check_chip.py`` reads the arrivals and the port slacks from the
+sign-off report of the func mode at each corner (for an input, the worst path
+that starts at it), runs the timing at SS and FF, and fails if any port's
+slack differs from sign-off by more than the tolerance below, if both
+instances disagree, or if a report is missing or cannot be read. The hold of
+``apb_pready`` is not compared (section 9). With each corner given the other
+corner's model the check must fail, and ``make check-chip`` runs that case
+after the real one.
+
+The tolerance is 51 ps at SS and 38 ps at FF, made up as follows:
+
+- The model's figures are nominal, so 5% of the clock arrival at the port
+  registers and of the longest port path is missing from them. The longest
+  port path is ``out_ready`` to the output flops' enables, 390 ps at SS and
+  258 ps at FF, so this term is 5% of 336.7 + 390 ps (36 ps) at SS and of
+  198.8 + 258 ps (23 ps) at FF. It makes inputs look better in the model.
+- Sign-off takes the reference register's arrival from the path's own
+  analysis, late in setup and early in hold, also at the capture end of an
+  output. The chip check captures outputs early in setup and late in hold,
+  which costs outputs 10% of the mean arrival, 34 ps at SS and 20 ps at FF.
+- 15 ps cover the clock port's driver and the edges at the model's pins. The
+  model's ``clk`` pin shows the whole net as one load of 16.3 fF, which the
+  BUFx4 at the chip port drives in 30 ps at SS against 40 ps into the
+  distributed net at sign-off, and the model's arcs assume edges of zero slew
+  at its pins.
+
+The figures of run P8 are listed below. The database is that of commit
+4f505f3, the ECO stage on run P7, and the views were written from it by the
+``make views`` of this check. Each row gives the worst slack of the group at sign-off and in
+the chip netlist, and the range of the differences over its ports.
+
+.. table:: Chip-level port slacks, run P8 (ps)
+
+   =================== ===== ======== ======== =============== ======== ======== ===============
+   Ports               Check SS       SS       SS difference   FF       FF       FF difference
+                             sign-off chip                     sign-off chip
+   =================== ===== ======== ======== =============== ======== ======== ===============
+   in_* inputs         setup     24.8     58.8  +27.4 to +35.0    176.8    199.6  +19.2 to +23.6
+   in_* inputs         hold      45.8     77.1  +27.7 to +35.1      5.5     22.1  +12.4 to +16.7
+   in_ready            setup    141.9    110.8           -31.1    218.9    195.6           -23.3
+   in_ready            hold     121.5     96.2           -25.3     62.6     49.7           -12.9
+   out_*, ev_* outputs setup    174.9    143.4  -31.6 to -24.9    341.2    317.5  -23.8 to -15.2
+   out_*, ev_* outputs hold     107.6     83.8  -28.6 to -22.0     50.5     38.6  -18.2 to -10.6
+   out_ready, ev_ready setup     23.6     64.7  +36.8 to +41.7    191.0    220.6  +24.0 to +29.5
+   out_ready, ev_ready hold      63.9    101.2  +33.2 to +37.7     20.5     35.2  +14.7 to +19.2
+   apb_* inputs        setup   5380.3   5411.3           +31.0   5671.5   5688.5           +17.0
+   apb_* inputs        hold      38.8     52.1  +12.4 to +13.6     10.6     16.0    +5.3 to +5.9
+   apb_* outputs       setup   5614.3   5612.9    -1.5 to -0.2   5787.5   5784.6    -2.9 to -1.8
+   apb_* outputs       hold     100.4     92.2    -9.3 to -7.7     48.7     45.0    -4.7 to -3.4
+   =================== ===== ======== ======== =============== ======== ======== ===============
+
+Of the 754 budgeted ports, 1,454 setup and hold checks are compared at each
+corner. An input has a sign-off figure only where it starts the worst path at
+some register, which holds for one APB input in setup. The largest differences are +41.7 ps
+at SS and +29.5 ps at FF, both at ``out_ready`` setup. The check takes 2 s and
+``make views`` 8.5 minutes on two cores.
+
+The Liberty views of run P8 written before this check fail it at 2,684 port
+checks, by up to 294 ps, because they were timed without parasitics, which made
+the model's clock insertion 70 to 95 ps short at SS. With the corners swapped
+the check fails at 2,156 port checks. The outputs move most (``out_data`` setup
+by +163 to +176 ps and hold by -195 to -209 ps at SS), while the inputs move
+less (``in_data`` setup by -16 to +49 ps at SS), so a wrong model is caught
+mainly at the outputs.
+
+11 Estimates
+------------
+
+The fakeram views of the ten macros are typical only and carry a 10% derate at
+SS and FF. Every figure that involves them is therefore an estimate: the
+block's setup and hold slacks (run P8: +12.3 ps setup at SS, +2.1 ps hold at
+FF), the power (113.5 mW at the full-rate workload) and the static IR drop
+(1.26% on VDD, 1.45% on VDD_SW, 2.05% on VSS), and the macro power of 4.5 mW
+per 256x128 and 2 mW per 128x64 that the IR budget uses. The port budgets of
+sections 2 and 10 do not depend on the macros.

@@ -36,10 +36,13 @@ Open work and known weaknesses:
   buffers, stronger macro clock buffers) did not converge on P7 (1,040 and
   399 violations left) and was removed, so a later change that needs new
   cells or wires has no scripted stage.
-- The hand-off views are read back by `make check-views` (pins and
-  directions against the LEF, supplies as pg_pins, the same arcs at both
-  corners, every fast delay below the slow one), but have not been timed in
-  a chip-level netlist.
+- The hand-off views are read back by `make check-views` and timed in a
+  chip netlist of two instances by `make check-chip`, whose port slacks agree
+  with sign-off within 51 ps at SS and 38 ps at FF (integration notes,
+  section 10). The Liberty models written for run P8 before that check were
+  timed without parasitics and missed by up to 294 ps; the views rebuilt from
+  the same database pass. The models carry no OCV, and their hold at
+  `apb_pready` is optimistic.
 - Sign-off's port register skew at FF is 30.3 ps over all 853 port registers
   of `clk` (limit 47.2 ps); the 671 ingress and egress port flops that the
   specification balances lie within 27.2 ps of their mean.
@@ -76,6 +79,7 @@ derate, so timing, power and drop are estimates.
 | Scan shift through every chain | all 16 chains | pass, 1,180 shift cycles | run P8, `make check-scan-flush` | met |
 | VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | run P8, `make check-power-cycle` | met |
 | Four-state reset check | no unknown control output | pass, 698 cycles | run P8, `make check-xcheck` | met |
+| Hand-off models at chip level | port slacks as at sign-off | within 42 ps at SS and 30 ps at FF of sign-off (tolerance 51 and 38) | run P8 database, `make check-chip` | met |
 
 ## Building and testing
 
@@ -91,10 +95,11 @@ needs the Debian package rumur.
 | `make flow-ci` | a clean run through global placement and the floorplan, constraint and supply checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`: Vt swaps in place), whose database and GDS are the block's |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SDC, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks, views included (hours) |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (8.5 minutes on two cores) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks, both view checks included (hours) |
 | `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF |
 | `make check-views` | the hand-off LEF and Liberty views read back |
+| `make check-chip` | two Liberty models in a chip netlist against the block's sign-off port slacks at SS and FF (`CHECK_VIEWS`, `CHECK_SIGNOFF`), then with the corners swapped, which must fail |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` should be a link to a folder outside the checkout (it is not
