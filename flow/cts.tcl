@@ -4,12 +4,34 @@
 
 set block [ord::get_db_block]
 
-# ------------------------------------------------------------------ macro clock pins
-# Each macro joins the clock tree one level above the leaf net nearest its
-# clock pin, among the leaves below its own clock net. The macro is then
-# clocked a buffer ahead of its registers: its read paths, the longest in
-# the block, gain that time, and its inputs need less hold delay (the
-# fakeram views ask 50 ps of hold).
+# ------------------------------------------------------------------ macro clock branches
+# The macros stand in one row along the north edge with their clock pins at
+# the top of their pin edges, 80 to 90 um above the register rows, reachable
+# only through the 15 um pin channels. Each macro gets a branch of its own:
+# a tap buffer beside the driver of a tree net, repeaters at most 45 um
+# apart along the pin channel and a last buffer beside the clock pin. No
+# clock wire is then longer than a segment, so the estimates before routing
+# time the branch as it will be routed. With an unbuffered wire of 65 to 150 um to
+# a buffer at the pin, hold at the hold store's inputs came out 22 ps worse
+# routed than estimated at global route.
+#
+# The tap is the net above the register leaf nearest the pin whose branch
+# brings the macro's clock closest to the mean arrival at its clock's
+# registers. Run P8 left little setup on either side of the macros (26 ps
+# into the context macro, 20 ps out of the descriptor macro), so neither
+# the reads nor the writes can give time to the other, and the fakeram
+# views' 50 ps of input hold is left to the flow's hold repair.
+# Candidates are tried from the leaf upwards and the search stops once a
+# branch is early.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set dbu              [$block getDbUnitsPerMicron]
+set ::branch_spacing [expr {45 * $dbu}]
+set ::branch_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set branch_levels    6
+
 proc clock_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -34,62 +56,136 @@ proc clock_leaves {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  return {}
+  return "NULL"
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach entry $::macro_clocks {
-  lassign $entry inst root_name
-  set root [$block findNet $root_name]
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach leaf [clock_leaves $root] {
-    set location [driver_location $leaf]
-    if {![llength $location]} continue
-    lassign $location x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+proc register_clock_pins {leaves} {
+  set pins {}
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      }
     }
   }
-  if {$best eq ""} { utl::error FLW 911 "No register leaf below $root_name for [$inst getName]." }
-  set leaf [$best getName]
-  foreach iterm [$best getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set leaf_driver [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$leaf_driver getMaster] getName]]} { set best [[$leaf_driver findITerm A] getNet] }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Buffers from the tap net's driver to the pin: along the driver's row to
+# the pin channel, then up the channel.
+proc build_branch {macro tap_net} {
+  set block [ord::get_db_block]
+  set branch_spacing $::branch_spacing
+  set branch_master $::branch_master
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  set channel_x [expr {int($pin_x + $side * 3000)}]
+  set driver [net_driver $tap_net]
+  lassign [$driver getLocation] start_x start_y
+  set across [expr {abs($channel_x - $start_x)}]
+  set length [expr {$across + abs($pin_y - $start_y)}]
+  set count [expr {max(1, int(ceil($length / double($branch_spacing))))}]
+  set id [$macro getId]
+  set net $tap_net
+  set created {}
+  for {set k 0} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / double($count)}]
+    if {$along <= $across} {
+      set x [expr {$start_x + ($channel_x > $start_x ? 1 : -1) * $along}]
+      set y $start_y
+    } else {
+      set x $channel_x
+      set y [expr {$start_y + ($pin_y > $start_y ? 1 : -1) * ($along - $across)}]
+    }
+    set buffer [odb::dbInst_create $block $branch_master "macro_clock_${id}_$k"]
+    set output [odb::dbNet_create $block "macro_clock_net_${id}_$k"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int(min($y, $pin_y - 1000))}]
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer
+    set net $output
   }
-  # The macro gets a buffer of its own beside its pin, so that its clock
-  # pin's load and wire stay off the net of the leaf buffers.
-  set buffer [odb::dbInst_create $block $macro_buffer "macro_clk_[$inst getId]"]
-  set buffered [odb::dbNet_create $block "macro_clk_net_[$inst getId]"]
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $buffered
-  [$inst findITerm clk] connect $buffered
-  $buffer setLocation [expr {int($pin_x) - 4 * [$macro_buffer getWidth]}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, above %s %.1f um away" [$inst getName] [$best getName] $leaf \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  $pin connect $net
+  return $created
+}
+
+proc remove_branch {macro created} {
+  [$macro findITerm clk] disconnect
+  foreach buffer $created {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+foreach entry $::macro_clocks {
+  lassign $entry macro root_name
+  set root [$block findNet $root_name]
+  set leaves [clock_leaves $root]
+  set target [mean_arrival [register_clock_pins $leaves]]
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+
+  # nearest register leaf
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} { utl::error FLW 911 "No register leaf below $root_name for [$macro getName]." }
+
+  # tap candidates, from the leaf's parent upwards
+  set candidates {}
+  set net $nearest
+  for {set level 0} {$level < $branch_levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend candidates $net
+  }
+  if {![llength $candidates]} { utl::error FLW 912 "No tree net above [$nearest getName]." }
+
+  set best ""
+  set best_error 1e18
+  foreach tap $candidates {
+    set created [build_branch $macro $tap]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "[$macro getName]/clk"] arrival_max_rise]
+    remove_branch $macro $created
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $tap
+      set best_error $error
+      set best_arrival $arrival
+      set best_count [llength $created]
+    }
+    if {$arrival < $target} break
+  }
+  build_branch $macro $best
+  puts [format "cts: %s tapped on %s, %d buffers, clock at %.1f ps against a register mean of %.1f ps" \
+    [$macro getName] [$best getName] $best_count $best_arrival $target]
 }
 
 # ------------------------------------------------------------------ repair
-# at_mean_arrival gives a reference pin only once the tree stands, so the
-# SDC is read again here. ORFS has unset SDC_FILE by this stage.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# A macro hung on the tree adds a wire of up to 60 um to its net, which
-# left clock pins at 129 ps of slew against the 60 ps limit; the long
-# clock wires are buffered again.
-repair_clock_nets
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -12,8 +12,7 @@
 # an output's hold slack at the fast corner under its margin. Cells on paths
 # that miss hold are then swapped to the next slower threshold where their
 # setup slack leaves room. Clock tree cells, dont_touch cells (clamps,
-# synchronizers, clock gates) and macros are left alone, except for the
-# macros' own clock buffers.
+# synchronizers, clock gates) and macros are left alone.
 #
 # Inputs, in the ECO variant's results folder: 5_eco_in.odb, .sdc and .spef
 # (copies of the base run's 6_1_fill and of its final extraction). Output:
@@ -79,27 +78,9 @@ proc hold_room {cell} {
   return $room
 }
 
-# ------------------------------------------------------------------ macro clocks
-# Each macro's own clock buffer (flow/cts.tcl) stands at the macro's clock
-# pin, at the top of the core, at the end of a wire of 65 to 150 um from its
-# tree net. Once routed, that wire made the macros' clocks late, and the
-# hold store inputs missed hold at the fast corner (run P7: -11.8 ps at 44
-# pins). A stronger buffer with a lower threshold takes the macros' clocks
-# earlier. Delay buffers at those inputs instead crowded the pin channels
-# past what an incremental route could mend (1,040 violations left).
+source [file join [file dirname [info script]] macro_inputs.tcl]
+report_macro_inputs "routed"
 eco_report "before"
-set resized {}
-if {$::env(ECO_MACRO_CLOCK_BUFFER) ne ""} {
-  set macro_clock_cell [lindex [get_lib_cells */$::env(ECO_MACRO_CLOCK_BUFFER)] 0]
-  foreach cell [get_cells -hierarchical *macro_clk_*] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {(^|/)macro_clk_\d+$} [$inst getName]]} continue
-    replace_cell $cell $macro_clock_cell
-    lappend resized $inst
-  }
-  if {[llength $resized] != 10} { utl::error FLW 923 "ECO: [llength $resized] macro clock buffers, not 10." }
-  eco_report "[llength $resized] macro clock buffers to $::env(ECO_MACRO_CLOCK_BUFFER):"
-}
 
 # ------------------------------------------------------------------ rounds
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -219,5 +200,6 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
+report_macro_inputs "after ECO"
 puts "eco: SLVT share [format %.1f [expr {100.0 * $slvt / $cells}]]% of $cells core cells"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

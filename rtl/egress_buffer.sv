@@ -25,7 +25,12 @@ module egress_buffer (
 
   output logic         leave,
   output logic         leave_release,
-  output logic [2:0]   dropped
+  output logic [2:0]   dropped,
+
+  output logic         cut_valid,
+  output logic [255:0] cut_data,
+  output logic [6:0]   cut_flow,
+  output logic [31:0]  cut_offset
 );
 
   localparam int DEPTH = 8;
@@ -103,6 +108,12 @@ module egress_buffer (
   end
 
   assign dropped = cut ? 3'(write_pointer - commit_pointer) + 3'(push_valid) : 3'd0;
+
+  // first beat of the piece that is cut
+  assign cut_valid  = cut;
+  assign cut_data   = entry[commit_pointer[2:0]].data;
+  assign cut_flow   = entry[commit_pointer[2:0]].flow;
+  assign cut_offset = entry[commit_pointer[2:0]].offset;
 
   // ------------------------------------------------------------ output
   assign leave         = load && (stored || bypass);

@@ -147,6 +147,7 @@ module egress_merge (
   logic         s5_valid;
   logic         s5_release;
   logic         s5_compare;
+  logic         s5_undo;
   logic [255:0] s5_data;
   logic [6:0]   s5_flow;
   logic [26:0]  s5_granule;
@@ -156,15 +157,48 @@ module egress_merge (
   logic [15:0]  s5_length;
   logic         s5_last;
 
+  // A released piece cut by a power fault never leaves, but its beats have
+  // passed the digest tap. A piece that started inside a granule had its
+  // bytes XORed into that granule's digest, where the sender's resend
+  // would XOR them a second time. The cut piece's first beat is therefore
+  // sent to the tap once more, which cancels its share; later beats start
+  // at lane 0 and replace their digests, so a resend writes them again.
+  logic         cut_valid;
+  logic [255:0] cut_data;
+  logic [6:0]   cut_flow;
+  logic [31:0]  cut_offset;
+  logic         undo_pending;
+  logic [255:0] undo_data;
+  logic [6:0]   undo_flow;
+  logic [31:0]  undo_offset;
+  logic         undo_issue;
+
+  assign undo_issue = undo_pending && !s4_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)                                         undo_pending <= 1'b0;
+    else if (cut_valid && cut_offset[4:0] != 5'd0)   undo_pending <= 1'b1;
+    else if (undo_issue)                             undo_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_valid) begin
+      undo_data   <= cut_data;
+      undo_flow   <= cut_flow;
+      undo_offset <= cut_offset;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) s5_valid <= 1'b0;
-    else     s5_valid <= s4_valid;
+    else     s5_valid <= s4_valid || undo_issue;
   end
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
       s5_release    <= s4_release;
       s5_compare    <= s4_compare;
+      s5_undo       <= 1'b0;
       s5_data       <= masked_data;
       s5_flow       <= s4_flow;
       s5_granule    <= s4_granule;
@@ -173,6 +207,16 @@ module egress_merge (
       s5_offset     <= s4_offset;
       s5_length     <= s4_length;
       s5_last       <= s4_last;
+    end
+    else if (undo_issue) begin
+      s5_release    <= 1'b1;
+      s5_compare    <= 1'b0;
+      s5_undo       <= 1'b1;
+      s5_data       <= undo_data;
+      s5_flow       <= undo_flow;
+      s5_granule    <= undo_offset[31:5];
+      s5_first_lane <= undo_offset[4:0];
+      s5_last_lane  <= 5'd31;
     end
   end
 
@@ -195,7 +239,7 @@ module egress_merge (
   egress_buffer u_output (
     .clk           (clk),
     .rst           (rst),
-    .push_valid    (s5_valid && !s5_compare),
+    .push_valid    (s5_valid && !s5_compare && !s5_undo),
     .push_release  (s5_release),
     .push_data     (s5_data),
     .push_flow     (s5_flow),
@@ -212,7 +256,11 @@ module egress_merge (
     .out_last      (out_last),
     .leave         (leave),
     .leave_release (leave_release),
-    .dropped       (dropped)
+    .dropped       (dropped),
+    .cut_valid     (cut_valid),
+    .cut_data      (cut_data),
+    .cut_flow      (cut_flow),
+    .cut_offset    (cut_offset)
   );
 
   assign count_released_beats = 8'(leave_release);
@@ -231,7 +279,23 @@ module egress_merge (
   logic [4:0] available_stay;
   logic [4:0] available_leave;
 
-  assign returned        = 5'(credit_return_fwd) + 5'(s4_valid && s4_compare) + 5'(dropped);
+  // A release beat takes its credit two cycles before it reaches the merge.
+  // The clamps close at once on a power fault, so up to two beats in that
+  // stretch never arrive; their credits are given back once the synchronized
+  // clamp is seen, when no release beat can still come.
+  logic [1:0] release_in_flight;
+  logic       release_flush;
+
+  assign release_flush = sw_clamp_sync && release_in_flight != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)                release_in_flight <= 2'd0;
+    else if (release_flush) release_in_flight <= 2'd0;
+    else                    release_in_flight <= release_in_flight + 2'(credit_take_rel) - 2'(rel_valid);
+  end
+
+  assign returned        = 5'(credit_return_fwd) + 5'(s4_valid && s4_compare) + 5'(dropped)
+                         + 5'(release_flush ? release_in_flight : 2'd0);
   assign available_stay  = credits + returned;
   assign available_leave = available_stay + 5'd1;
   assign credits_stay    = available_stay - 5'(credit_take_fwd) - 5'(credit_take_rel);
@@ -254,6 +318,8 @@ module egress_merge (
       assert (!(fwd_present && rel_valid));
       assert (!(credit_take_fwd && credit_take_rel));
       assert (credits <= 5'(CREDITS));
+      assert (!(undo_pending && cut_valid));
+      assert (release_in_flight <= 2'd2);
     end
   end
 

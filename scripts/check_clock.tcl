@@ -142,6 +142,49 @@ foreach clock {clk pclk} {
   verdict 1 "$clock skew" [format "%.1f ps, latest minus earliest arrival" [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
 
+# ------------------------------------------------------------------ branches
+# The clk pins by unit and by the gate above them, so that the skew can be
+# read branch by branch. A pin's gate is the first clock gate found on the
+# way up through the tree's buffers, or none.
+proc clock_gate_above {inst pin_name} {
+  set net [[$inst findITerm $pin_name] getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "ungated" }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICG*" $master]} { return [$driver getName] }
+    if {![regexp {^(BUF|HB|INV)} $master]} { return "ungated" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "ungated"
+}
+
+array set branch_arrivals {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists flop_arrival($name)]} continue
+  set pin_name [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+  set pin [get_pins "$name/$pin_name"]
+  if {[lindex [lmap clock [get_property $pin clocks] {get_name $clock}] 0] ne "clk"} continue
+  if {[[$inst getMaster] isBlock]} {
+    set unit "macros"
+  } elseif {[regexp {^(u_switched/[^./]+|[^./]+)[./]} $name -> unit]} {
+  } else {
+    set unit "top"
+  }
+  lappend branch_arrivals([clock_gate_above $inst $pin_name],$unit) $flop_arrival($name)
+}
+foreach key [lsort [array names branch_arrivals]] {
+  lassign [split $key ,] gate unit
+  set values $branch_arrivals($key)
+  verdict 1 "clk branch" [format "%-28s %-22s %5d pins, min %.1f, mean %.1f, max %.1f ps" $gate $unit \
+    [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
 # ------------------------------------------------------------------ port flops
 # A port's flops are found behind buffers and inverters, hold buffers
 # included. An input port may also pass one gate, because in_valid meets
