@@ -29,12 +29,21 @@ early:
 	signoff run $(CONFIG) --early $(CHECK_DB) --out $(BUILD)/signoff/early
 
 # ---------------------------------------------------------------- sign-off
-# The routed database through the whole sign-off run, then the project's
-# own checks. Both always run to the end; the target fails if either did.
+# The routed database through the whole sign-off run, with the project's own
+# checks beside it on their own cores; the chip-level check of the views
+# reads the run's port slacks, so it comes last. Everything runs to the end,
+# and the target fails if anything failed. SIGNOFF_FLAGS takes --record or
+# --release.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	status=0; \
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/normalizer || status=1; \
-	$(MAKE) --no-print-directory -k checks check-views check-chip || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/normalizer > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k checks check-views || status=1; \
+	wait $$run || status=1; \
+	tail -3 $(BUILD)/signoff_run.log; \
+	$(MAKE) --no-print-directory check-chip || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- parts
