@@ -172,7 +172,6 @@ module normalizer_tb;
   bit       events_may_drop;
   bit       latency_check;
   int       ack_expect;
-  bit       allow_truncate;
   bit       power_events_logged;
   bit       unscored [FLOWS];
   int       trace_flow;
@@ -537,6 +536,7 @@ module normalizer_tb;
   bit [31:0]  egress_offset;
   bit [15:0]  egress_length;
   bit         egress_scored;
+  bit         latency_missed;
   egress_t    egress_item;
   longint     last_forward_order;
   longint     last_order;
@@ -570,6 +570,7 @@ module normalizer_tb;
     egress_length         = out_length;
     egress_beats_expected = beats_of(out_offset, int'(out_length));
     egress_scored         = !unscored[out_flow];
+    latency_missed        = 0;
     if (int'(out_flow) == trace_flow)
       note($sformatf("trace flow %0d: egress 0x%08h+%0d", trace_flow, out_offset, out_length));
     egress_segments++;
@@ -636,13 +637,9 @@ module normalizer_tb;
   function automatic void egress_take_beat();
     if (egress_busy && (out_flow !== egress_flow || out_offset !== egress_offset ||
                         out_length !== egress_length)) begin
-      if (allow_truncate && !egress_scored) begin
-        egress_close(0);
-      end else begin
-        fail($sformatf("egress sideband changed inside a segment: flow %0d offset 0x%08h length %0d after flow %0d offset 0x%08h length %0d beat %0d",
-                       out_flow, out_offset, out_length, egress_flow, egress_offset, egress_length, egress_beat));
-        egress_close(0);
-      end
+      fail($sformatf("egress sideband changed inside a segment: flow %0d offset 0x%08h length %0d after flow %0d offset 0x%08h length %0d beat %0d",
+                     out_flow, out_offset, out_length, egress_flow, egress_offset, egress_length, egress_beat));
+      egress_close(0);
     end
     if (!egress_busy) egress_open();
     egress_beats++;
@@ -660,9 +657,12 @@ module normalizer_tb;
         if (item.flow != int'(egress_flow) || item.offset != egress_offset || item.beat != egress_beat)
           fail($sformatf("latency record flow %0d offset 0x%08h beat %0d does not match egress beat",
                          item.flow, item.offset, item.beat));
-        else if (cycle > item.accepted + LATENCY_EDGES)
+        // one report per egress segment
+        else if (cycle > item.accepted + LATENCY_EDGES && !latency_missed) begin
           fail($sformatf("in-order beat flow %0d offset 0x%08h beat %0d accepted at edge %0d leaves at edge %0d (bound %0d)",
                          item.flow, item.offset, item.beat, item.accepted, cycle, item.accepted + LATENCY_EDGES));
+          latency_missed = 1;
+        end
       end
     end
     egress_beat++;
@@ -1041,7 +1041,11 @@ module normalizer_tb;
       @(posedge clk);
       waited++;
       if (waited == limit) begin
-        fail($sformatf("%0d expected egress segments never left", model.egress_pending()));
+        if (egress_busy)
+          fail($sformatf("egress segment flow %0d offset 0x%08h stops after beat %0d of %0d without out_last",
+                         egress_flow, egress_offset, egress_beat, egress_beats_expected));
+        if (model.egress_pending() > 0)
+          fail($sformatf("%0d expected egress segments never left", model.egress_pending()));
         report_pending();
         for (int f = 0; f < FLOWS; f++) model.egress[f].delete();
         egress_busy = 0;
@@ -1312,7 +1316,6 @@ module normalizer_tb;
     events_may_drop     = 0;
     latency_check       = 0;
     ack_expect          = 2;
-    allow_truncate      = 0;
     power_events_logged = 0;
     drive_active        = 0;
     drive_valid         = 0;
@@ -1326,6 +1329,7 @@ module normalizer_tb;
     segments_sent       = 0;
     last_flow           = -1;
     egress_busy         = 0;
+    latency_missed      = 0;
     egress_segments     = 0;
     egress_beats        = 0;
     released_beats_seen = 0;

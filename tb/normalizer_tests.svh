@@ -526,6 +526,17 @@
     end
   endfunction
 
+  // Released pieces that left whole and in order after the first seen segment
+  function automatic int whole_pieces(bit [31:0] starts [$], int lengths [$]);
+    int count;
+    count = 0;
+    while (count < starts.size() && count + 1 < seen_segments.size() &&
+           seen_segments[count + 1].offset == starts[count] &&
+           seen_segments[count + 1].length == lengths[count] && seen_segments[count + 1].complete)
+      count++;
+    return count;
+  endfunction
+
   // Waits for the first beat of a segment to be transferred on ingress
   task automatic wait_accepted(longint count);
     int waited;
@@ -568,7 +579,6 @@
   task automatic end_watched(int flow, string what);
     expect_no_more_events(what);
     power_events_logged = 0;
-    allow_truncate      = 0;
     clear_counters();
     restart_flow(flow, 32'h0010_0000);
     send(flow, 32'h0010_0000, 64);
@@ -585,6 +595,8 @@
   task automatic test_model();
     bit [31:0] offsets [$];
     int        lengths [$];
+    bit [31:0] piece_starts [$];
+    int        piece_lengths [$];
     int        lost;
     bit        whole;
     longint    count;
@@ -799,14 +811,15 @@
     end_watched(94, section);
 
     // release_beats: power loss in the middle of a released piece, at a range of moments
+    // The two-beat piece leaves whole or not at all. E is then 96 or 32, so the
+    // segment at 64 is compared or dropped as early with the domain off.
     for (int delay = 0; delay < 8; delay++) begin
       int flow;
-      int kind;
+      bit whole;
       flow    = 100 + delay;
       section = $sformatf("model_release_beats %0d", delay);
       begin_watched(flow);
       power_events_logged = 1;
-      allow_truncate      = 1;
       send(flow, 32, 64);
       wait_sent();
       wait_cycles(20);
@@ -818,43 +831,34 @@
       wait_cycles(60);
       send(flow, 64, 32);
       wait_unscored_idle(100);
-      kind = seen_segments.size() < 2 ? 0 : seen_segments[1].length == 64 ? 2 : 1;
-      case (kind)
-        0: begin
-          offsets = '{0};
-          lengths = '{32};
-        end
-        1: begin
-          offsets = '{0, 32, 64};
-          lengths = '{32, 32, 32};
-        end
-        default: begin
-          offsets = '{0, 32};
-          lengths = '{32, 64};
-        end
-      endcase
-      expect_seen_segments(offsets, lengths, section);
-      case (kind)
-        0:       note("the piece left nothing");
-        1:       note("the piece left its first beat");
-        default: note("the piece left whole");
-      endcase
-      fault_event(lost, section);
-      if (lost > 1) fail($sformatf("%s: event 7 reports %0d pieces", section, lost));
-      if (kind == 0) begin
-        bit found;
-        found = 0;
-        foreach (seen_events[i])
-          if (!found && seen_events[i].flow == flow && seen_events[i].offset == 64 &&
-              seen_events[i].code >= EV_NO_BLOCK && seen_events[i].code <= EV_DOMAIN_OFF) begin
-            found = 1;
-            seen_events.delete(i);
-          end
-        if (!found) fail($sformatf("%s: no drop event for the early segment at 64", section));
+      piece_starts  = '{32};
+      piece_lengths = '{64};
+      whole = whole_pieces(piece_starts, piece_lengths) == 1;
+      if (whole) begin
+        offsets = '{0, 32};
+        lengths = '{32, 64};
+      end else begin
+        offsets = '{0};
+        lengths = '{32};
       end
-      expect_counter(CNT_RELEASED_BEATS, kind, section);
-      expect_counter(CNT_PIECES_LOST, lost, section);
+      expect_seen_segments(offsets, lengths, section);
+      note(whole ? "the piece left whole" : "the piece left nothing");
+      fault_event(lost, section);
+      if (lost != (whole ? 0 : 1))
+        fail($sformatf("%s: event 7 reports %0d pieces, expected %0d", section, lost, whole ? 0 : 1));
+      if (!whole) expect_seen_event(flow, EV_DOMAIN_OFF, 64, section);
+      expect_no_more_events(section);
       power_back();
+      model.bump(CNT_FORWARDED_SEGS, 1);
+      model.bump3(CNT_FORWARDED_BEATS, 1, whole ? 3 : 1, 1);
+      model.bump(CNT_HELD, 1);
+      model.bump(CNT_RELEASED_BEATS, whole ? 2 : 0);
+      model.bump(CNT_PIECES_LOST, whole ? 0 : 1);
+      model.bump(CNT_POWER_FAULTS, 1);
+      model.bump(CNT_OVERLAP_BEATS, whole ? 1 : 0);
+      model.bump(CNT_COMPARED, whole ? 1 : 0);
+      model.bump(CNT_EARLY_DROPPED, whole ? 0 : 1);
+      check_counters(section);
       end_watched(flow, section);
     end
     check_counters("model cases");
@@ -1293,7 +1297,6 @@
     clear_counters();
     watch_flow(121);
     power_events_logged = 1;
-    allow_truncate      = 1;
     for (int i = 0; i < 6; i++) send(121, 1024 + 512 * i, 512);
     wait_sent();
     wait_cycles(30);
@@ -1319,50 +1322,37 @@
     wait_sent(3000);
     wait_unscored_idle(100);
     begin
-      int  complete;
-      int  partial;
-      int  beats;
-      int  lost;
-      complete = 0;
-      partial  = 0;
-      beats    = 0;
-      foreach (seen_segments[i]) begin
-        if (i == 0) begin
-          if (seen_segments[i].offset != 0 || seen_segments[i].length != 1024 || !seen_segments[i].complete)
-            fail("flow 121: the gap fill did not leave whole");
-        end else begin
-          bit [31:0] expected_offset;
-          expected_offset = 1024 + 128 * (i - 1);
-          if (seen_segments[i].offset != expected_offset || seen_segments[i].length != 128)
-            fail($sformatf("flow 121: released segment offset 0x%08h length %0d, expected offset 0x%08h length 128",
-                           seen_segments[i].offset, seen_segments[i].length, expected_offset));
-          if (seen_segments[i].complete) begin
-            complete++;
-            beats += 4;
-          end else begin
-            partial++;
-            if (i != seen_segments.size() - 1) fail("flow 121: a cut piece is followed by more pieces");
-          end
-        end
+      bit [31:0] starts [$];
+      int        lengths [$];
+      bit [31:0] offsets [$];
+      int        sizes [$];
+      int        whole;
+      int        lost;
+
+      // the gap fill, then whole 128-byte pieces in order and nothing of the cut one
+      for (int i = 0; i < 24; i++) begin
+        starts.push_back(1024 + 128 * i);
+        lengths.push_back(128);
       end
-      note($sformatf("flow 121: %0d whole pieces released before the fault, %0d cut", complete, partial));
-      if (complete >= 24) fail("the release finished before the fault; nothing was tested");
-      lost = -1;
-      foreach (seen_events[i])
-        if (seen_events[i].code == EV_POWER_FAULT && seen_events[i].flow == 0) lost = seen_events[i].offset;
-      if (lost != 24 - complete && !(partial > 0 && lost == 23 - complete))
-        fail($sformatf("event 7 reports %0d pieces lost, %0d were held", lost, 24 - complete));
-      else
-        expect_seen_event(0, EV_POWER_FAULT, lost, "R7 fault in release");
-      expect_no_more_events("R7 fault in release");
-      reg_read(A_COUNT + 4 * CNT_RELEASED_BEATS, value);
-      if (value < beats || value > beats + 4)
-        fail($sformatf("counter 9 reads %0d, %0d released beats left whole", value, beats));
+      whole   = whole_pieces(starts, lengths);
+      offsets = '{0};
+      sizes   = '{1024};
+      for (int i = 0; i < whole; i++) begin
+        offsets.push_back(starts[i]);
+        sizes.push_back(lengths[i]);
+      end
+      expect_seen_segments(offsets, sizes, section);
+      note($sformatf("flow 121: %0d of 24 pieces left whole before the fault", whole));
+      if (whole >= 24) fail("the release finished before the fault; nothing was tested");
+      fault_event(lost, section);
+      if (lost != 24 - whole)
+        fail($sformatf("event 7 reports %0d pieces lost, %0d did not leave", lost, 24 - whole));
+      expect_no_more_events(section);
       model.bump(CNT_FORWARDED_SEGS, 1);
-      model.bump3(CNT_FORWARDED_BEATS, 32, 32 + value, 32);
-      model.bump(CNT_RELEASED_BEATS, value);
+      model.bump3(CNT_FORWARDED_BEATS, 32, 32 + 4 * whole, 32);
+      model.bump(CNT_RELEASED_BEATS, 4 * whole);
       model.bump(CNT_HELD, 6);
-      model.bump(CNT_PIECES_LOST, lost);
+      model.bump(CNT_PIECES_LOST, 24 - whole);
       model.bump(CNT_POWER_FAULTS, 1);
       check_counters(section);
     end
@@ -1370,7 +1360,6 @@
     wait_domain(1);
     if (sw_sleep_ack !== 1'b0) fail("sw_sleep_ack is 1 after power-up from a fault");
     ack_expect          = 0;
-    allow_truncate      = 0;
     power_events_logged = 0;
     restart_flow(121, 32'h0001_0000);
     hold_pieces(121, 1, 300);
@@ -1456,9 +1445,12 @@
       int        flow;
       int        ahead;
       int        whole;
-      int        beats;
       int        lost;
-      bit [31:0] at;
+      bit        after;
+      bit [31:0] starts [$];
+      int        lengths [$];
+      bit [31:0] offsets [$];
+      int        sizes [$];
       flow    = 72 + variant;
       ahead   = variant % 3;
       section = $sformatf("fault in a stalled release %0d", variant);
@@ -1466,7 +1458,6 @@
       clear_counters();
       watch_flow(flow);
       power_events_logged = 1;
-      allow_truncate      = 1;
       send(flow, 32, 256);
       wait_sent();
       wait_cycles(20);
@@ -1482,51 +1473,175 @@
       send(flow, 288, 32);
       wait_unscored_idle(100);
 
-      // gap fill, then whole pieces or a first beat, each ending where the next starts
-      whole = 0;
-      beats = 0;
-      at    = 0;
-      foreach (seen_segments[i]) begin
-        bit [31:0] piece_end;
-        piece_end = i == 1 ? 160 : 288;
-        if (seen_segments[i].offset != at || !seen_segments[i].complete)
-          fail($sformatf("egress segment 0x%08h+%0d%s, expected one at 0x%08h with out_last",
-                         seen_segments[i].offset, seen_segments[i].length,
-                         seen_segments[i].complete ? "" : " without out_last", at));
-        else if (i == 0 && seen_segments[i].length != 32)
-          fail("the gap fill did not leave whole");
-        else if (i > 0 && at != 288 && seen_segments[i].offset + seen_segments[i].length != piece_end &&
-                 seen_segments[i].length != 32)
-          fail($sformatf("released segment 0x%08h+%0d is neither a whole piece nor its first beat",
-                         seen_segments[i].offset, seen_segments[i].length));
-        if (i > 0 && at != 288) begin
-          beats += beats_of(seen_segments[i].offset, seen_segments[i].length);
-          if (seen_segments[i].offset + seen_segments[i].length == piece_end) whole++;
-        end
-        at = seen_segments[i].offset + seen_segments[i].length;
+      // gap fill, whole pieces only, then the segment at 288 if E reached it
+      starts  = '{32, 160};
+      lengths = '{128, 128};
+      whole   = whole_pieces(starts, lengths);
+      after   = whole == 2;
+      offsets = '{0};
+      sizes   = '{32};
+      for (int i = 0; i < whole; i++) begin
+        offsets.push_back(starts[i]);
+        sizes.push_back(lengths[i]);
       end
-      note($sformatf("%0d whole pieces left before the fault, egress ends at %0d", whole, at));
+      if (after) begin
+        offsets.push_back(288);
+        sizes.push_back(32);
+      end
+      expect_seen_segments(offsets, sizes, section);
+      note($sformatf("%0d of 2 pieces left whole before the fault", whole));
       fault_event(lost, section);
-      if (lost < 2 - whole - 1 || lost > 2 - whole)
-        fail($sformatf("event 7 reports %0d pieces lost, %0d were left", lost, 2 - whole));
-      if (at != 320) begin
-        bit found;
-        found = 0;
-        foreach (seen_events[i])
-          if (!found && seen_events[i].flow == flow && seen_events[i].offset == 288 &&
-              seen_events[i].code == EV_DOMAIN_OFF) begin
-            found = 1;
-            seen_events.delete(i);
-          end
-        if (!found) fail("no event 5 for the early segment at 288");
-      end
-      expect_counter(CNT_RELEASED_BEATS, beats, section);
-      expect_counter(CNT_PIECES_LOST, lost, section);
-      expect_counter(CNT_POWER_FAULTS, 1, section);
+      if (lost != 2 - whole)
+        fail($sformatf("event 7 reports %0d pieces lost, %0d did not leave", lost, 2 - whole));
+      if (!after) expect_seen_event(flow, EV_DOMAIN_OFF, 288, section);
+      expect_no_more_events(section);
       power_back();
+      model.bump(CNT_FORWARDED_SEGS, after ? 2 : 1);
+      model.bump3(CNT_FORWARDED_BEATS, after ? 2 : 1, (after ? 2 : 1) + 4 * whole, after ? 2 : 1);
+      model.bump(CNT_HELD, 1);
+      model.bump(CNT_EARLY_DROPPED, after ? 0 : 1);
+      model.bump(CNT_RELEASED_BEATS, 4 * whole);
+      model.bump(CNT_PIECES_LOST, 2 - whole);
+      model.bump(CNT_POWER_FAULTS, 1);
+      check_counters(section);
       end_watched(flow, section);
     end
     check_counters("stalled release faults");
+
+    // power fault in a release, then the sender resends from the gap fill on
+    // The flow is opened at 0x1000 and holds five pieces from 0x1110, the first
+    // one starting inside a granule. After the fault the model takes the flow
+    // over at the end of the last whole piece, and scores every resent segment.
+    for (int variant = 0; variant < 8; variant++) begin
+      int        flow;
+      int        whole;
+      int        beats;
+      int        lost;
+      bit [31:0] base;
+      bit [31:0] resume;
+      bit [31:0] starts [$];
+      int        lengths [$];
+      bit [31:0] offsets [$];
+      int        sizes [$];
+      int        after_piece [8] = '{-1, -1, -1, 0, 0, 1, 2, 4};
+      int        pause [8]       = '{0, 15, 30, 0, 2, 0, 2, 20};
+      flow    = 100 + variant;
+      base    = 32'h0000_1000;
+      starts  = '{base + 272, base + 384, base + 512, base + 640, base + 768};
+      lengths = '{112, 128, 128, 128, 16};
+      section = $sformatf("fault in release, resend %0d", variant);
+      restart_flow(flow, base);
+      begin_watched(flow);
+      power_events_logged = 1;
+      send(flow, base + 272, 512);
+      wait_sent();
+      wait_cycles(20);
+
+      // fault a number of cycles after the gap fill or a piece starts on egress
+      send(flow, base, 272);
+      wait_egress_start(after_piece[variant] < 0 ? base : starts[after_piece[variant]]);
+      wait_cycles(pause[variant]);
+      ack_expect      = 2;
+      sw_pwr_good     = 0;
+      model.domain_on = 0;
+      wait_cycles(60);
+      wait_unscored_idle(40);
+
+      // gap fill and whole pieces, E after the last of them
+      whole   = whole_pieces(starts, lengths);
+      offsets = '{base};
+      sizes   = '{272};
+      beats   = 0;
+      resume  = base + 272;
+      for (int i = 0; i < whole; i++) begin
+        offsets.push_back(starts[i]);
+        sizes.push_back(lengths[i]);
+        beats += beats_of(starts[i], lengths[i]);
+        resume = starts[i] + lengths[i];
+      end
+      expect_seen_segments(offsets, sizes, section);
+      note($sformatf("%0d of 5 pieces left whole before the fault, E 0x%08h", whole, resume));
+      fault_event(lost, section);
+      if (lost != 5 - whole)
+        fail($sformatf("event 7 reports %0d pieces lost, %0d did not leave", lost, 5 - whole));
+      expect_no_more_events(section);
+      model.bump(CNT_FORWARDED_SEGS, 1);
+      model.bump3(CNT_FORWARDED_BEATS, 9, 9 + beats, 9);
+      model.bump(CNT_HELD, 1);
+      model.bump(CNT_RELEASED_BEATS, beats);
+      model.bump(CNT_PIECES_LOST, 5 - whole);
+      model.bump(CNT_POWER_FAULTS, 1);
+      check_counters(section);
+
+      // model takes over with the domain still off
+      power_events_logged  = 0;
+      unscored[flow]       = 0;
+      model.expected[flow] = resume;
+      clear_counters();
+
+      // below the open offset, then the resend in one segment or as first sent
+      send(flow, base - 64, 128);
+      if (variant % 2 == 0) begin
+        send(flow, base, 1024);
+      end else begin
+        send(flow, base, 272);
+        send(flow, base + 272, 512);
+        send(flow, base + 784, 240);
+      end
+      send(flow, base + 1088, 64);
+      wait_quiet();
+
+      // The granule at 0x1100 is split between the first two segments of the
+      // odd variants, so it is never compared there.
+      if (variant % 2 == 0) begin
+        expect_counter(CNT_FORWARDED_SEGS, 1, section);
+        expect_counter(CNT_COMPARED, 2 + int'(resume - base) / 32, section);
+        expect_counter(CNT_UNCHECKED_BYTES, 64 + int'(resume - base) % 32, section);
+      end else begin
+        expect_counter(CNT_FORWARDED_SEGS, whole < 5 ? 2 : 1, section);
+        expect_counter(CNT_COMPARED, 2 + int'(resume - base) / 32 - (whole > 0 ? 1 : 0), section);
+        expect_counter(CNT_UNCHECKED_BYTES, 80 + (whole > 0 ? 16 + int'(resume - base) % 32 : 0), section);
+      end
+      check_counters($sformatf("%s, resent with the domain off", section));
+
+      // every granule of the last 1 KiB compares equal, the cut piece's included
+      power_back();
+      clear_counters();
+      send(flow, base, 1024);
+      wait_quiet();
+      expect_counter(CNT_COMPARED, 32, section);
+      expect_counter(CNT_MISMATCHES, 0, section);
+      check_counters($sformatf("%s, window compared", section));
+
+      // A false mismatch has failed the run already. The flow is opened again
+      // at E, so the steps below still test the release and the rate.
+      if (model.count[0][CNT_MISMATCHES] == 0) begin
+        bit [31:0] flags;
+        reg_read(A_DROP + 12'(4 * (flow / 32)), flags);
+        if (flags[flow % 32]) restart_flow(flow, model.expected[flow]);
+      end
+      clear_counters();
+
+      // a release of four whole pieces, then full-size in-order data within the latency bound
+      send(flow, base + 1088, 512);
+      wait_sent();
+      wait_cycles(20);
+      send(flow, base + 1024, 64);
+      wait_quiet();
+      for (int waited = 0; in_ready !== 1'b1 && waited < 200; waited++) @(posedge clk);
+      if (in_ready !== 1'b1) begin
+        fail("in_ready stays low after the release, so the run cannot go on");
+        finish_run();
+      end
+      latency_check = 1;
+      send(flow, model.expected[flow], 1472);
+      wait_quiet();
+      latency_check = 0;
+      if (latency_queue.size() != 0) fail($sformatf("%0d in-order beats never left", latency_queue.size()));
+      latency_queue.delete();
+      check_counters($sformatf("%s, release and rate after the fault", section));
+      restart_flow(flow, 0);
+    end
   endtask
 
   // ==========================================================================
