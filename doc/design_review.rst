@@ -106,11 +106,12 @@ each. A test is a run of the testbench, named by its ``+test`` argument, and
 2 Later review
 --------------
 
-A second review of the revised plan worked five more cases through it (C1 to
-C5). All five were fixed in the plan, and the fixes are part of the
-Specification. The layout runs and the netlist simulations found three more
-(C6 to C8), of which C8 is open. The cases and their resolutions are listed
-below.
+A second review of the revised plan worked six more cases through it. The
+first five (C1 to C5) were fixed in the plan, and the fixes are part of the
+Specification. The layout runs and the netlist simulations found six more (C6
+to C11). The sixth case of the second review, power loss during a release, is
+numbered C12 after them. It is open, because the RTL fails its runs. The cases
+and their resolutions are listed below.
 
 .. table:: Later review
 
@@ -187,6 +188,17 @@ below.
                            database came from an ECO session      the same segments in place.
                            that had run OpenRCX, which rewrote
                            the wires.
+   C12  power loss during  ``sw_pwr_good`` falls unrequested      A released piece leaves the egress     ``+test=model``
+        a release, high    while a released piece crosses the     buffer only once its last beat is in,  (model_release_beats),
+                           clamps. The beats already past them    and a piece cut by the fault is lost   ``+test=power`` (R7
+                           leave as an egress segment without     whole and counted. The flow resumes    fault in release,
+                           ``out_last``. The expected offset      after the last whole piece, so a       fault in a stalled
+                           stays at the piece's start, so the     retransmission of released bytes is    release, fault in
+                           sender's retransmission of those bytes overlapping and compared (Interface,   release, resend)
+                           leaves egress a second time.           section 8.1). Open: on the RTL the
+                                                                  resend case fails with a false digest
+                                                                  mismatch and lost egress credits
+                                                                  (Verification, section 3.1).
    ==== ================== ====================================== ====================================== ========================
 
 3 Coverage

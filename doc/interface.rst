@@ -203,6 +203,9 @@ address or resource.
                                                             after the mismatch are discarded
    power-down during a release                              the piece being sent is finished, the rest
                                                             of the flow's pieces are lost and counted
+   power fault during a release                             each piece leaves whole or not at all, and
+                                                            the flow resumes after the last whole piece
+                                                            (section 8.1)
    two events in one cycle                                  both queued in source order (digest,
                                                             classifier, power), or dropped and counted
                                                             when the queue is full
@@ -372,3 +375,50 @@ again by step 6.
 
 While ``scan_mode`` is 1 the clamps are open, ``sw_sleep_ack`` holds its value,
 and VDD_SW must be on.
+
+8.1 Power fault during a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A released piece leaves egress only once its last beat has passed the clamps.
+A fault in mid-release therefore never cuts an egress segment. Each piece of
+the release either leaves whole, as a segment of its own with ``out_last``, or
+does not leave at all and is lost like a piece that is still held. Which piece
+is the last to leave depends on the cycle of the fault. The bytes of a piece
+that did not leave count as never forwarded, so they are not in the flow's
+digests.
+
+The state after a fault is listed below for a release of P pieces of which W
+left whole, with H pieces held by other flows.
+
+.. table:: After a power fault in mid-release
+
+   ======================= ===================================================
+   Item                    After the fault
+   ======================= ===================================================
+   egress                  the segment that started the release, then the
+                           first W pieces in list order, each whole, and
+                           nothing of the other P - W pieces
+   expected offset         the end of piece W, or the end of the segment that
+                           started the release when W is 0
+   counter 9               increases by the beats of the W pieces
+   counter 0               increases by the forwarded beats, with or without
+                           the beats of the W pieces, as for any release
+   counter 10              increases by P - W + H
+   counter 12              increases by 1
+   event 7                 one event, ``ev_flow`` 0, ``ev_offset`` P - W + H
+   ``in_ready``            returns, and section 3.5 holds again for the
+                           following traffic
+   ======================= ===================================================
+
+Compare-only beats sent ahead of a piece that did not leave may or may not
+have been compared (counters 3 and 13), by the cycle of the fault.
+
+The sender's retransmission is classified against the expected offset E of
+the table. A segment from the offset of the release's first segment through
+the released bytes and beyond is overlapping. Its bytes below E are compared or
+counted as unchecked by section 3.3 and never leave egress again, and its bytes
+from E on leave as one egress segment with ``out_offset`` E. Once those bytes
+are forwarded, every granule of the compare window, including those of the
+pieces that did not leave, compares equal when it is sent again unchanged. An early segment
+beyond them is dropped with event 5 while the domain is off, and held by
+section 3.4 once it is on again.

@@ -173,11 +173,16 @@ D11  The digest engine decides whether a compare-only beat is inside the       t
 ===  ========================================================================  ==============================
 
 The message model settles D3 in a different way from the RTL. It sends every
-released beat as a one-beat egress segment, while the RTL holds each released
-piece in the egress buffer until the piece is whole. Both keep the property that
-the model checks (no egress segment is left without ``out_last``), but the
-RTL's form was not model-checked. Its test is the directed case
-``model_release_beats`` of the testbench.
+released beat as a one-beat egress segment, so under D5 the flow resumes after
+the last released beat at the merge. The RTL holds each released piece in the
+egress buffer until the piece is whole and discards a piece that a fault cuts,
+so the flow resumes after the last whole piece (Interface, section 8.1). Both
+keep the properties that the model checks (no egress segment is left without
+``out_last``, no byte is forwarded twice), but the RTL's form was not
+model-checked. Its tests are the directed case ``model_release_beats`` and the
+power faults in a release of the power run (Verification, section 3.1). Each
+fails on a cut egress segment, on a lost count other than the pieces that did
+not leave, and on a retransmitted byte that leaves twice.
 
 5 Results
 =========

@@ -48,7 +48,8 @@ defines the output.
    egress order       segments of a flow in model order, forwarded segments
                       of all flows in ingress order, a release between the
                       segment that starts it and the next forwarded segment
-   latency            in the rate run, an in-order beat transferred at edge n
+   latency            in the rate run and after each power fault of the
+                      resend case, an in-order beat transferred at edge n
                       leaves by edge n + 7 (on ``out_*`` after edge n + 6)
    events             ``ev_valid`` 0 in reset, event held while ``ev_ready``
                       is low, code, flow and offset as predicted per source
@@ -60,6 +61,11 @@ defines the output.
 
 At every quiet point the 14 counters and the four DROP registers are read and
 compared with the model, and STATUS is compared with the expected state.
+
+No run accepts a cut egress segment. A change of sideband before ``out_last``,
+or a segment that stops short of its declared length, fails the run. This holds
+also for a flow that a directed case watches outside the model, such as a flow
+whose release a power fault ends.
 
 Events are matched per source (digest, classifier, power), because only events
 of one cycle have a defined order between sources. An event missing from the
@@ -98,7 +104,8 @@ simulated time.
    ``+test=model``         one sequence for each protocol-model
                            counterexample in ``tests/cases/model_*.txt``,
                            with the power loss of ``model_release_beats``
-                           placed at eight successive cycles
+                           placed at eight successive cycles, where the
+                           released piece must leave whole or not at all
    ``+test=resets``        R9: each reset alone in traffic and during a core
                            access, accesses in the first cycle after each
                            reset, 40 ns resets alone and together, ``rst_n``
@@ -109,8 +116,10 @@ simulated time.
                            while power-good returns, withdrawn requests,
                            unrequested fall idle and during a release),
                            R10, C3, a new request at nine points of a
-                           power-up, and power faults at ten points of a
-                           release while ``out_ready`` is low
+                           power-up, power faults at ten points of a
+                           release while ``out_ready`` is low, and C12
+                           (faults at eight points of a five-piece release,
+                           each followed by the sender's resend)
    ``+test=bist``          register map, counter clear, memory BIST on all
                            ten macros, traffic after the sweep
    ``+test=contention``    one- and two-beat segments of 64 flows at one a
@@ -146,7 +155,87 @@ The design review findings map to the runs as follows.
    C3        power: restart after ``rst_n`` alone and after withdrawn requests
    C4        review: ``out_ready`` held low for 200 cycles in traffic
    C5        rate: figure ``held_far_two_beat_beats_per_100_clocks``
+   C12       model: ``model_release_beats``, power: R7 fault in release, fault
+             in a stalled release, fault in release and resend (section 3.1)
    ========= ==================================================================
+
+3.1 Power fault during a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three sections of the power run and one of the model run drop ``sw_pwr_good``
+while a release is under way, and each checks the rules of the Interface
+document, section 8.1. Of the pieces of the release, the first W leave whole
+with ``out_last`` and nothing leaves of the rest. Event 7 and counter 10 report
+exactly the pieces that did not leave, counter 9 the beats of the W pieces, and
+counter 12 one fault. The segment sent after the fault shows the expected
+offset, because it is compared when the pieces left and dropped as early with
+event 5 when they did not.
+
+The resend case (sections ``fault in release, resend 0`` to ``7``) opens a flow
+at 0x1000, holds 512 bytes at 0x1110 as five pieces, the first of which starts
+inside a granule, and sends the gap fill of 272 bytes. The fault falls at a
+fixed number of cycles after the gap fill or one of the pieces starts on
+egress. Once egress has settled, the bench finds W, checks the state above,
+and hands the flow to the model at E, the end of the last whole piece. The
+sequence that follows is listed below, and every segment of it is scored by the
+model.
+
+.. table:: Resend after the fault
+
+   ==== ======================================== =================================
+   Step Segments (offset, length)                Checked
+   ==== ======================================== =================================
+   1    0xFC0, 128 (below the open offset)       2 granules unchecked, 2 compared,
+                                                 no egress
+   2    0x1000, 1024, or the first segmentation  bytes below E compared or
+        (0x1000, 272, 0x1110, 512, 0x1310, 240)  unchecked, counted by hand and by
+                                                 the model, one egress segment
+                                                 from E, nothing output twice
+   3    0x1440, 64 with the domain off           event 5
+   4    0x1000, 1024 with the domain on          32 granules compared, no mismatch
+   5    0x1440, 512 held, then 0x1400, 64        four whole pieces released
+   6    0x1640, 1472                             latency bound of section 2
+   ==== ======================================== =================================
+
+On the frozen RTL the model run and the three earlier power sections pass, and
+no egress segment is cut. The resend case fails, which fails the power run.
+The failures are listed below (seed 1, one run of
+``signoff run signoff/normalizer.toml --only bench``).
+
+.. table:: Failures of the resend case
+
+   ======== ====== ===================================== ====================================
+   Section  Cycle  Seen                                  Specified
+   ======== ====== ===================================== ====================================
+   resend 1 86275  step 4 gives event 1 for granule      no mismatch, since every byte is
+                   0x1100, counter 4 reads 1 and the     sent unchanged
+                   flow is dropped
+   resend 1 88995  step 6, beat 5 leaves 9 edges after   at most 7 edges
+   to 3            its transfer (and at 99101, 109220)
+   resend 4 125304 step 5, no released piece leaves and  every released piece leaves and
+                   ``in_ready`` stays 0                  ``in_ready`` returns
+   ======== ====== ===================================== ====================================
+
+The run stops after resend 4, so resend 5 to 7 did not run on this RTL.
+
+The mismatch follows a fault that cut the first piece after its first beat had
+reached the merge. The granule at 0x1100 holds the last 16 bytes of the gap
+fill and the first 16 of that piece, whose insert is XORed into the digest.
+The beat of the cut piece was inserted although it never left egress, and the
+same bytes were inserted a second time when step 2 forwarded them, so they
+cancel. A granule whose insert starts at lane 0 replaces the digest and hides
+the fault, which is why only a piece that starts inside a granule shows it.
+
+The latency and the stuck release grow from one fault to the next. An
+instrumented copy of the bench, run on the same RTL, read the egress credit
+count of u_merge, which is 8 when egress is idle. It was 6 after the fault of
+the R7 section, 8 again after the C3 reset, 6 after stalled release 3, and 5,
+4 and 2 after resend 1, 3 and 4. Released
+beats that the clamps stop on their way to the merge never return their
+credits, so fewer beats can be in flight. With 2 credits left a 4-beat piece
+can never be whole in the egress buffer, and the release waits for good. The
+credits come back only with ``rst_n``, which is why the power sections after
+the C3 reset pass.
 
 4 Outcomes left open
 --------------------
@@ -167,10 +256,10 @@ accepts each of them and checks nothing more. These cases are listed below.
    counter 5 for released pieces           trimmed bytes counted or not
    several failing early-drop rules        the code of any failing rule
    segment right behind a mismatch         forwarded whole or discarded whole
-   piece cut by a power fault              nothing, its first beat or the whole
-                                           piece sent, each as a segment with
-                                           ``out_last`` and E at its end;
-                                           counted as lost or as sent
+   piece in release at a power fault       sent whole with ``out_last`` and
+                                           not lost, or not sent and counted
+                                           as lost, with E at the end of the
+                                           last piece sent
    events kept by a full queue             4, or 5 with the output register
    access caught by ``presetn``            completes with pslverr by the 4th
                                            pclk edge after ``presetn`` rises
