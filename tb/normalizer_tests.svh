@@ -1548,7 +1548,7 @@
       wait_unscored_idle(40);
 
       // gap fill and whole pieces, E after the last of them
-      whole = whole_pieces(starts, lengths);
+      whole   = whole_pieces(starts, lengths);
       offsets = '{base};
       sizes   = '{272};
       beats   = 0;
