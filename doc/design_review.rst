@@ -110,8 +110,9 @@ A second review of the revised plan worked six more cases through it. The
 first five (C1 to C5) were fixed in the plan, and the fixes are part of the
 Specification. The layout runs and the netlist simulations found six more (C6
 to C11). The sixth case of the second review, power loss during a release, is
-numbered C12 after them. It is open, because the RTL fails its runs. The cases
-and their resolutions are listed below.
+numbered C12 after them. Its runs found two faults in the frozen RTL, which
+was changed for them (Specification, section 7.4). The cases and their
+resolutions are listed below.
 
 .. table:: Later review
 
@@ -195,10 +196,13 @@ and their resolutions are listed below.
                            ``out_last``. The expected offset      after the last whole piece, so a       fault in a stalled
                            stays at the piece's start, so the     retransmission of released bytes is    release, fault in
                            sender's retransmission of those bytes overlapping and compared (Interface,   release, resend)
-                           leaves egress a second time.           section 8.1). Open: on the RTL the
-                                                                  resend case fails with a false digest
-                                                                  mismatch and lost egress credits
-                                                                  (Verification, section 3.1).
+                           leaves egress a second time.           section 8.1). The runs then found a
+                                                                  false digest mismatch and lost egress
+                                                                  credits after such a fault. The merge
+                                                                  sends the cut piece's first beat to
+                                                                  the digest tap again and returns the
+                                                                  credits of the beats that the clamps
+                                                                  removed (Verification, section 3.1).
    ==== ================== ====================================== ====================================== ========================
 
 3 Coverage

@@ -461,6 +461,22 @@ counts the held pieces as lost (counter 10), counts the fault (counter 12),
 sends event 7 and raises ``in_ready`` again. The domain powers up by section
 7.3 once power-good is back.
 
+A fault in mid-release cuts the piece whose beats are on the release path. The
+egress buffer lets a released piece out only once its last beat is in, so the
+cut piece never leaves and no egress segment is cut. The flow's expected
+offset becomes the end of the last piece that left whole, and the sender's
+resend of bytes below it is classified as overlapping and compared. Two
+things are restored so that the resend finds the state it expects:
+
+- A piece that starts inside a granule adds its bytes to that granule's
+  digest by XOR. The cut piece's first beat is sent to the digest tap once
+  more, which cancels its share, so the resent bytes add their own. The
+  piece's later beats start at lane 0 and replace their digests, so a resend
+  writes them again.
+- A release beat takes its egress credit two cycles before it reaches the
+  merge, and up to two beats in that stretch never arrive. Their credits are
+  returned once the synchronized clamp is seen.
+
 8 Clocks
 --------
 
@@ -502,6 +518,16 @@ The VDD_SW domain runs on ``clk`` through its own clock gate. Every clock gate
 has its test enable tied to ``scan_en``. The ingress and egress port flops are
 on balanced branches of the tree, within 30 ps of their mean arrival, because
 the port budgets count from that mean (R12).
+
+The macros' clock pins stand at the top of their pin edges, along the north
+edge of the core and 80 to 90 um above the register rows. Each macro is
+clocked by a branch of its own, built after the register tree: a tap buffer
+beside the driver of a tree net, repeaters at most 45 um apart up the pin
+channel and a last buffer beside the pin. The tap is the tree net, among the
+ancestors of the register leaf nearest the pin, whose branch brings the
+macro's clock nearest the mean arrival at the registers of its clock. No
+clock wire of a branch is longer than one segment, so the estimates before
+routing time the branch as it is routed.
 
 9 Resets
 --------
@@ -698,7 +724,14 @@ below.
 The core is wider than the 262 um of the first estimate because the measured
 cell area is 1.7 times the estimate and the macro row sets the width. The
 clock tree, hold buffers and repair add about 8% of cell area after the
-floorplan (run P4), which the utilization above does not count.
+floorplan (run P4), which the utilization above does not count. The
+utilization at the floorplan is 0.8 points above the specified 54%.
+
+One change was made to the frozen RTL, for a power fault in mid-release
+(section 7.4, design review case C12): the egress merge sends a cut piece's
+first beat to the digest tap again, and returns the credits of release beats
+that the clamps removed. It adds a 296-bit register and its control to the
+egress merge, and the outline stays as listed.
 
 11.5 Pins
 ~~~~~~~~~
