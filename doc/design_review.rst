@@ -172,16 +172,19 @@ resolutions are listed below.
                            region's edge to ``scan_out[14:12]``   over 300 ps of slack.
                            missed its bound by 40 ps once the
                            ports had buffers (run P6).
-   C10  macro clock        Each macro's clock buffer stands at    Closed. The ECO stage swaps the macro  signoff slack (hold,
-        latency after      the macro's clock pin, at the top of   clock buffers to SLVT in place         run P8)
-        routing            the core, 65 to 150 um from the tree   (-4.5 ps left), then the 27 cells on
-                           net that feeds it. The routed wire     the missing paths (16 launch flops,
-                           made the macros' clocks late, and 44   11 buffers) from LVT to RVT, with
-                           hold store inputs missed hold at FF    the same footprint (+2.1 ps at FF).
-                           by up to 11.8 ps (run P7), which the   Delay buffers and stronger macro
-                           estimates before routing did not show. clock buffers needed an incremental
-                                                                  route, which did not converge (1,040
-                                                                  and 399 violations left).
+   C10  macro clock        Each macro's clock buffer stands at    Each macro gets a buffered branch at   signoff slack (hold,
+        latency after      the macro's clock pin, at the top of   the tree: a tap beside a tree driver,  run P9), flow logs
+        routing            the core, 65 to 150 um from the tree   repeaters at most 45 um apart up the   (macro_inputs, run
+                           net that feeds it. The routed wire     pin channel, the last at the pin       P9)
+                           made the macros' clocks late, and 44   (Specification, section 8). Hold
+                           hold store inputs missed hold at FF    closes in the flow's repair but for
+                           by up to 11.8 ps (run P7), which the   one input (-3.3 ps), which the ECO
+                           estimates before routing did not show. stage mends with two threshold swaps
+                                                                  (+4.4 ps at FF). Open: the estimate at
+                                                                  global route and the routed hold at
+                                                                  the macro inputs are 1.4 to 18.1 ps
+                                                                  apart, against 5 ps (runs.rst,
+                                                                  section 12).
    C11  wire pieces lost   LVS found 10 wire pieces of the        The ECO stage reads the base run's     signoff lvs (run P7)
         from the GDS       database missing from the GDS, at      extraction and no longer runs
                            segments of a few nm that the router   OpenRCX in its own session; run P7's

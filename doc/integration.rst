@@ -76,7 +76,7 @@ The port budgets count from the block's mean clock arrival over its
 registers, so the registers at the other end of each stream must be clocked at
 that time. The chip's tree must therefore deliver ``clk`` and ``pclk`` to the
 block's pins earlier than to those registers by the arrivals listed below
-(sign-off of run P8, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
+(sign-off of run P9, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
 views give the spread of the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -85,12 +85,12 @@ views give the spread of the tree as ``min_clock_tree_path`` and
    ====== ======== ========
    Clock  SS       FF
    ====== ======== ========
-   clk    336.7 ps 198.8 ps
-   pclk   79.5 ps  46.4 ps
+   clk    349.5 ps 206.9 ps
+   pclk   78.0 ps  45.9 ps
    ====== ======== ========
 
 The ingress and egress port flops lie within 30 ps of the mean over the port
-flops alone, which is 366.3 ps at SS and 218.2 ps at FF.
+flops alone, which is 373.7 ps at SS and 223.9 ps at FF (run P9).
 
 4 Power controller
 ------------------
@@ -232,7 +232,7 @@ The block has 16 scan chains, stitched in the layout. They shift at 10 ns with
    scan_in[15]     scan_out[15]    pclk    VDD
    =============== =============== ======= ========
 
-The chains of run P8 hold 909 or 910 flops on ``clk`` and VDD, 650, 651 and
+The chains of run P9 hold 934 or 935 flops on ``clk`` and VDD, 650, 651 and
 651 on VDD_SW, and 81 on ``pclk``. Scan is entered with ``scan_mode`` at 1 and
 VDD_SW on, and shift with ``scan_en`` at 1, both clocks at 10 ns. The scan flops have only an inverted output, so data may come out
 inverted, depending on the number of flops in a chain. While ``scan_mode`` is 1
@@ -267,11 +267,11 @@ the block opens every flow again afterwards.
    ``normalizer.v``            Verilog of the final layout, with scan
    ``normalizer_slow.spef``,   parasitics for SS and FF
    ``normalizer_fast.spef``
-   ``normalizer_func.sdc``,    the constraints of each mode, as read on the routed
-   ``normalizer_func_swoff.    block (propagated clocks, port budgets tied to the
-   sdc``, ``normalizer_shift.  register nearest the mean clock arrival at SS and FF)
-   sdc``, ``normalizer_mbist.
-   sdc``
+   ``normalizer_MODE.sdc``     the constraints of each mode (func, func_swoff,
+                               shift, mbist), as read on the routed block
+                               (propagated clocks, port budgets tied to the
+                               register nearest the mean clock arrival at SS and
+                               FF)
    UPF                         ``flow/normalizer.upf``
    =========================== ======================================================
 
@@ -338,41 +338,42 @@ The tolerance is 51 ps at SS and 38 ps at FF, made up as follows:
   distributed net at sign-off, and the model's arcs assume edges of zero slew
   at its pins.
 
-The figures of run P8 are listed below. The database is that of commit
-4f505f3, the ECO stage on run P7, and the views were written from it by the
-``make views`` of this check. Each row gives the worst slack of the group at sign-off and in
+The figures of run P9, the release run of commit 360632f, are listed below.
+Its ``make signoff`` wrote the views and ran this check on them. Each row gives the worst slack of the group at sign-off and in
 the chip netlist, and the range of the differences over its ports.
 
-.. table:: Chip-level port slacks, run P8 (ps)
+.. table:: Chip-level port slacks, run P9 (ps)
 
    =================== ===== ======== ======== =============== ======== ======== ===============
    Ports               Check SS       SS       SS difference   FF       FF       FF difference
                              sign-off chip                     sign-off chip
    =================== ===== ======== ======== =============== ======== ======== ===============
-   in_* inputs         setup     24.8     58.8  +27.4 to +35.0    176.8    199.6  +19.2 to +23.6
-   in_* inputs         hold      45.8     77.1  +27.7 to +35.1      5.5     22.1  +12.4 to +16.7
-   in_ready            setup    141.9    110.8           -31.1    218.9    195.6           -23.3
-   in_ready            hold     121.5     96.2           -25.3     62.6     49.7           -12.9
-   out_*, ev_* outputs setup    174.9    143.4  -31.6 to -24.9    341.2    317.5  -23.8 to -15.2
-   out_*, ev_* outputs hold     107.6     83.8  -28.6 to -22.0     50.5     38.6  -18.2 to -10.6
-   out_ready, ev_ready setup     23.6     64.7  +36.8 to +41.7    191.0    220.6  +24.0 to +29.5
-   out_ready, ev_ready hold      63.9    101.2  +33.2 to +37.7     20.5     35.2  +14.7 to +19.2
-   apb_* inputs        setup   5380.3   5411.3           +31.0   5671.5   5688.5           +17.0
-   apb_* inputs        hold      38.8     52.1  +12.4 to +13.6     10.6     16.0    +5.3 to +5.9
-   apb_* outputs       setup   5614.3   5612.9    -1.5 to -0.2   5787.5   5784.6    -2.9 to -1.8
-   apb_* outputs       hold     100.4     92.2    -9.3 to -7.7     48.7     45.0    -4.7 to -3.4
+   in_* inputs         setup     29.8     64.2  +27.1 to +34.9    175.1    196.8  +19.0 to +23.4
+   in_* inputs         hold      50.5     80.0  +27.6 to +34.7     10.2     22.7  +12.2 to +16.4
+   in_ready            setup    136.7    105.0           -31.6    217.2    193.7           -23.5
+   in_ready            hold     129.0    100.9           -28.1     63.9     49.7           -14.1
+   out_*, ev_* outputs setup    193.8    171.3  -32.2 to -22.5    334.1    310.8  -24.0 to -11.3
+   out_*, ev_* outputs hold     105.1     76.7  -31.5 to -25.7     50.5     36.7  -21.0 to -12.4
+   out_ready, ev_ready setup     17.4     55.2  +37.4 to +43.2    177.6    207.7  +23.4 to +30.1
+   out_ready, ev_ready hold      89.5    128.1  +31.4 to +38.6     43.7     61.4  +14.7 to +20.0
+   apb_* inputs        setup   5401.3   5430.9           +29.6   5667.9   5684.7           +16.8
+   apb_* inputs        hold      35.5     47.9  -40.8 to +13.2      8.9     14.6   -20.2 to +6.0
+   apb_* outputs       setup   5729.9   5728.1    -1.9 to -0.8   5854.1   5851.5    -2.8 to -1.9
+   apb_* outputs       hold     103.8     96.1    -8.5 to -7.1     50.0     46.0    -4.5 to -3.6
    =================== ===== ======== ======== =============== ======== ======== ===============
 
-Of the 754 budgeted ports, 1,454 setup and hold checks are compared at each
+Of the 754 budgeted ports, 1,455 setup and hold checks are compared at each
 corner. An input has a sign-off figure only where it starts the worst path at
-some register, which holds for one APB input in setup. The largest differences are +41.7 ps
-at SS and +29.5 ps at FF, both at ``out_ready`` setup. The check takes 2 s and
-``make views`` 8.5 minutes on two cores.
+some register, which holds for one APB input in setup. The largest differences
+are +43.2 ps at SS and +30.1 ps at FF, both at ``out_ready`` setup, and
+``apb_penable`` hold differs by -40.8 ps at SS. The check takes 3 s and
+``make views`` 7.6 minutes at 8 threads. In run P8, the ECO stage on run P7
+(commit 4f505f3), the largest differences were +41.7 and +29.5 ps.
 
 The Liberty views of run P8 written before this check fail it at 2,684 port
 checks, by up to 294 ps, because they were timed without parasitics, which made
 the model's clock insertion 70 to 95 ps short at SS. With the corners swapped
-the check fails at 2,156 port checks. The outputs move most (``out_data`` setup
+the check fails at 2,156 port checks (2,238 in run P9). The outputs move most (``out_data`` setup
 by +163 to +176 ps and hold by -195 to -209 ps at SS), while the inputs move
 less (``in_data`` setup by -16 to +49 ps at SS), so a wrong model is caught
 mainly at the outputs.
@@ -382,8 +383,8 @@ mainly at the outputs.
 
 The fakeram views of the ten macros are typical only and carry a 10% derate at
 SS and FF. Every figure that involves them is therefore an estimate: the
-block's setup and hold slacks (run P8: +12.3 ps setup at SS, +2.1 ps hold at
-FF), the power (113.5 mW at the full-rate workload) and the static IR drop
-(1.26% on VDD, 1.45% on VDD_SW, 2.05% on VSS), and the macro power of 4.5 mW
+block's setup and hold slacks (run P9: +11.4 ps setup at SS, +4.4 ps hold at
+FF), the power (115.1 mW at the full-rate workload) and the static IR drop
+(1.22% on VDD, 1.46% on VDD_SW, 2.07% on VSS), and the macro power of 4.5 mW
 per 256x128 and 2 mW per 128x64 that the IR budget uses. The port budgets of
 sections 2 and 10 do not depend on the macros.

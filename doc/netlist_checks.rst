@@ -203,6 +203,25 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
+   check-scan-flush   P9 eco 6_final.odb   pass   16 chains (12 x 934 or 935, 650, 651, 651, 81),         259 s
+                                                  1,196 shifts, every clamp open in every shift
+   check-power-cycle  P9 eco 6_final.odb   pass   1,966 cycles, 565 with the clamps closed, traces        193 s
+                                                  equal
+   check-xcheck       P9 eco 6_final.odb   pass   no unknown control output after reset (698 cycles)     76 s
+   check-clock        P9 eco 6_final.odb   pass   utilization 57.7%, SLVT 6.4%. At SS: ``clk``           124 s
+                                                  insertion 353.8 to 426.0 ps, skew 72.2 ps, ``pclk``
+                                                  skew 4.8 ps, port flops within 26.1 ps of their
+                                                  mean of 373.7 ps. At FF: ``clk`` insertion 201.6
+                                                  to 253.8 ps, skew 52.2 ps, port flops within
+                                                  26.8 ps of their mean of 223.9 ps. Arrivals by
+                                                  clock gate and unit are listed too. From the
+                                                  extracted SPEF
+   check-views        P9 views             pass   795 LEF signal pins, supplies VDD, VDD_SW and VSS,     n/a
+                                                  832 delay tables in each view, fast over slow 0.47
+                                                  to 0.68
+   check-chip         P9 views             pass   1,455 slacks compared at each corner, worst            3 s
+                                                  difference +43.2 ps at SS (tolerance 51) and
+                                                  +30.1 ps at FF (38), both at ``out_ready`` setup
    check-scan-flush   P8 eco 6_final.odb   pass   16 chains (12 x 909 or 910, 650, 651, 651, 81),         246 s
                                                   1,180 shifts, every clamp open in every shift
    check-power-cycle  P8 eco 6_final.odb   pass   1,966 cycles, 565 with the clamps closed, traces        193 s
@@ -244,16 +263,20 @@ writing the netlist and every run of the target.
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
 
-The rows marked P8 are of the final (ECO) database of run P8, the run of
-record; the other rows are of earlier runs, whose faults are described below
+The rows marked P9 are of the final (ECO) database of run P9, the release
+run, in which ``make signoff`` ran every target of this table beside the
+sign-off run. The rows marked P8 are of the run of record before it; the
+other rows are of earlier runs, whose faults are described below
 and are fixed since run P7 (review cases C6 to C8). Run P7's database gave the
 same results as P8's (P8 changed only the threshold of 27 cells); before run
 P8, check-clock measured at SS alone.
 
 The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
 12, ``+scan_mode_low`` on the first shift, ``+broken_clamp`` at the first cycle
-with the rail off, the resets held unknown in ``xcheck.sh --selftest``, and the
-tightened limits on SLVT share and port flops. On the final database the port
+with the rail off, the resets held unknown in ``xcheck.sh --selftest``, the
+tightened limits on SLVT share and port flops, the views with their corners
+swapped in check-views, and the models of the other corner in check-chip
+(2,238 slacks apart in run P9). On the final database the port
 flops meet their limit with the extracted parasitics and miss it with the
 placement estimate, so a database without SPEF gives only an estimate of
 this figure.

@@ -730,8 +730,11 @@ utilization at the floorplan is 0.8 points above the specified 54%.
 One change was made to the frozen RTL, for a power fault in mid-release
 (section 7.4, design review case C12): the egress merge sends a cut piece's
 first beat to the digest tap again, and returns the credits of release beats
-that the clamps removed. It adds a 296-bit register and its control to the
-egress merge, and the outline stays as listed.
+that the clamps removed. It adds a 296-bit register, an eight-way read of the
+egress buffer's entries and their control to the egress merge, 6,018 cells by
+synthesis (87,004 against 80,986, run P9). The outline stays as listed, and
+the utilization at global placement becomes 55.4% (11,608 um2 of cells with
+taps), 1.4 points above the specified 54%.
 
 11.5 Pins
 ~~~~~~~~~
@@ -909,7 +912,9 @@ The size check allows 1.5 times the locked ceiling of 64,000 cells, which is
 80,587 cells (21,821 um2 with the ten macros, run P2 of runs/runs.rst), so the
 planned size of the block is corrected from 48,000 to 80,600 cells. The
 estimate above missed mainly the 256-bit staging of the skid, egress and hold
-paths and the scan and repair cells. A digest bank costs 225 to 285 cells,
+paths and the scan and repair cells. The change for a power fault in
+mid-release (section 11.4) brought synthesis to 87,004 cells (22,401 um2 with
+the macros, run P9), still within the ceiling. A digest bank costs 225 to 285 cells,
 measured by synthesis of the digest engine alone at N = 2, 4 and 8.
 
 14.2 Digest banks

@@ -34,6 +34,7 @@ SRAM views for timing, so their slacks are estimates.
    P6   0c2ccd0  global route   -47.1   -0.108     +10.0  0        n/a   n/a              n/a
    P7   0c2ccd0  GDS, ECO       +12.3   0          -4.5   0        0     11,872           56.5%
    P8   0c2ccd0  GDS, ECO       +12.3   0          +2.1   0        0     11,872           56.5%
+   P9   360632f  GDS, ECO       +11.4   0          +4.4   0        0     12,387           57.7%
    ==== ======== ============== ======= ========== ====== ======== ===== ================ ===========
 
 2 P1: first placement of the full design
@@ -458,3 +459,222 @@ routed database), so hold at the macros is only known after extraction, and
 the margin left at FF is 2.1 ps. The incremental detailed route of the ECO
 stage did not converge on this design, so a later change that needs new
 cells or wires has no scripted stage yet.
+
+11 Clock skew of run P8 by branch
+---------------------------------
+
+The clock check of run P8 gave a ``clk`` skew of 90.5 ps at SS, insertion
+delays from 323.8 to 414.3 ps over 12,889 pins (extracted SPEF). The check now
+sorts the pins by the clock gate above them and by top-level unit, which gives
+the figures below for the same database (``make check-clock``, SS).
+
+.. table:: clk arrivals of run P8 at SS by branch (ps)
+
+   ================== ======================== ====== ====== ====== ======
+   Gate               Unit                     Pins   Min    Mean   Max
+   ================== ======================== ====== ====== ====== ======
+   VDD_SW clock gate  hold manager             1,277  323.8  340.6  360.0
+   VDD_SW clock gate  release unit             648    324.6  347.4  391.3
+   VDD_SW clock gate  VDD_SW BIST              27     331.2  342.9  352.5
+   VDD_SW clock gate  macros (5)               5      372.4  391.6  414.3
+   none               classifier               5,455  341.5  362.0  389.4
+   none               egress merge             3,534  344.6  366.1  382.5
+   none               digest engine            1,097  345.7  362.3  382.2
+   none               APB                      598    350.5  360.9  373.7
+   none               event queue              179    350.5  361.0  373.1
+   none               power control, resets    37     362.5  367.5  375.4
+   none               always-on BIST           27     362.0  369.5  372.9
+   none               macros (5)               5      385.1  396.6  403.6
+   ================== ======================== ====== ====== ====== ======
+
+The skew is not intended. Its two ends are the registers of the switched
+domain, whose gated tree comes out about 20 ps earlier than the ungated one
+(means of 341 to 347 ps against 361 to 370 ps), and the macros, whose clocks
+arrived 30 to 55 ps after the registers of their own clock because of the
+unbuffered wires of design review case C10. The registers alone span 67.5 ps
+(323.8 to 391.3 ps). The tree builder balances gated against ungated
+branches only coarsely, and the 20 ps between them costs nothing at the
+ports, since the port flops are all on the ungated tree (within 23.1 ps of
+their mean). Paths between the two trees run from the hold manager into the
+classifier and back, and get the skew as setup margin in one direction and
+as hold margin in the other.
+
+12 P9: macro clock branches and the power-fault change, release run
+--------------------------------------------------------------------
+
+Run P9 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 360632f with an empty ``build/``, end to end: synthesis, the flow to
+GDS, the ECO stage, the views, the whole sign-off run and the own checks. It
+took 2 h 33 min (9,154 s) on cores 0 to 7 at 8 threads (the own checks on cores 13 and 14).
+Two things changed from P7 and P8.
+
+The RTL changed for case C12 of the design review: a released piece cut by a
+power fault had left its first beat's share in a granule's digest, and the
+credits of clamped release beats were lost (Verification, section 3.1). The
+change adds 6,018 cells at synthesis (87,004 against 80,986).
+
+The macros' clock branches are built at the tree (design review C10). In
+P7 each macro's clock buffer stood at its clock pin and took its input over
+an unbuffered wire of 65 to 150 um from a net one level above a register
+leaf. The routed path from the tree to the hold store's pin showed why the
+estimates missed it:
+
+.. code-block:: text
+
+   P7 routed, FF:  wire15396/Y (BUFx16f)        13.50  163.21
+                   macro_clk_80309/Y (BUFx4)    94.08  257.29   (140 um wire and 25 fF pin)
+                   u_store_0_lo.u_macro/clk      2.77  260.06
+
+Most of the 94 ps is the RC of one long wire, which each stage estimated in
+its own way (set_wire_rc at the tree, layer RC at global route, OpenRCX once
+routed), so the macro's clock moved by tens of ps from stage to stage. The
+macros stand in one row along the north edge, their clock pins at the top of
+their pin edges 80 to 90 um above the register rows, and the only way up is
+the 15 um pin channel beside each macro. A macro clock pin as a sink of the
+tree builder would have put the ten macros on a tree of their own, which
+clocked them well ahead of the registers in earlier runs (the reason the pins
+are set aside before the tree). ``flow/cts.tcl`` therefore builds each
+branch after the register tree: a BUFx12 tap beside the driver of a tree net,
+BUFx12 repeaters at most 45 um apart along the driver's row and up the pin
+channel, and the last one beside the pin. The tap net is chosen among the
+ancestors of the register leaf nearest the pin, from the leaf upwards, as the
+one whose branch brings the macro's clock nearest the mean arrival at its
+clock's registers (placement estimate, SS):
+
+.. code-block:: text
+
+   cts: u_classifier.u_context_ram.u_macro tapped on clknet_6_1_0_clk_regs, 2 buffers, clock at 390.2 ps against a register mean of 394.6 ps
+   cts: u_digest.g_bank\[0\].u_sram.u_macro tapped on clknet_3_6_0_clk_regs, 4 buffers, clock at 399.9 ps against a register mean of 394.5 ps
+   cts: u_switched/u_hold.u_descriptor_ram.u_macro tapped on sw_clk, 5 buffers, clock at 377.7 ps against a register mean of 361.8 ps
+   cts: u_switched/u_hold.u_store_0_hi.u_macro tapped on sw_clk, 5 buffers, clock at 396.8 ps against a register mean of 372.0 ps
+
+The four hold store macros and the descriptor macro sit far from the root of
+the VDD_SW tree (its clock gate), so even a tap on the gate's output leaves
+them 6 to 25 ps after their registers' mean by this estimate. A lead of
+20 ps ahead of the registers was tried first, at the tree stage only: it put
+the context and digest macros 24 to 34 ps early, where run P8 had left the
+writes into the context macro only 26 ps of setup, so the mean itself was
+taken.
+
+.. table:: P7 and P9 by stage (flow's own figures, func, ps)
+
+   ======================= =============== ===============
+   Stage                   P7              P9
+   ======================= =============== ===============
+   tree, after repair      -15.6 / +10.0   +1.3 / +10.0
+   hold buffers, tree      3,862           2,972
+   global route            +0.2 / +10.0    +0.1 / +10.0
+   hold buffers, route     449             198
+   detailed route          0 violations,   0 violations,
+                           52 min, 31 GB   56 min, 33 GB
+   final extraction        -7.6 / -11.8    -27.8 / -3.3
+   ECO, setup swaps        163 to SLVT     190 to SLVT (6 refused for hold)
+   ECO, hold swaps         27 to RVT       2 to a slower threshold
+   after the ECO           +12.3 / +2.1    +11.4 / +4.4
+   ======================= =============== ===============
+
+Each entry is setup WNS / hold WNS. Hold now closes in the flow's repair
+stages up to a single miss at the hold store's input (-3.3 ps, one pin),
+which the ECO stage mends with two cells moved to a slower threshold. The
+macro clocks at the routed database lie inside the spread of their registers
+(clock check, SS): the five ungated macros at 358.7 to 370.6 ps against a
+register mean of 369 to 373 ps, the five on VDD_SW at 384.2 to 395.9 ps
+against 386.7 to 389.1 ps. The branch of hold store 0 high came out 2.2 ps faster than the global
+route's estimate (clock gate output to the macro's clock pin: 119.7 ps
+estimated, 117.5 ps routed, FF); the other branches were not split this way.
+
+The agreement of hold at the macro inputs between global route and the routed
+database is not met. The flow now reports it by macro at both stages
+(``flow/macro_inputs.tcl``, FF):
+
+.. table:: Hold at the macro inputs, global route against routed (ps)
+
+   ============================ ============= ======== ============
+   Macro                        Global route  Routed   Difference
+   ============================ ============= ======== ============
+   context                      28.7          20.3     -8.4
+   digest bank 0                10.5          9.1      -1.4
+   digest bank 1                13.8          7.4      -6.4
+   digest bank 2                16.6          10.0     -6.6
+   digest bank 3                11.0          4.7      -6.3
+   descriptor                   13.4          7.3      -6.1
+   hold store 0 high            14.8          -3.3     -18.1
+   hold store 0 low             21.5          11.1     -10.4
+   hold store 1 high            43.6          34.1     -9.5
+   hold store 1 low             46.5          36.8     -9.7
+   ============================ ============= ======== ============
+
+The target is 5 ps, and seven of the ten macros miss it. The worst path, from
+a classifier flop to the hold store's write data, was timed on a new global
+route of the routed netlist (worst macro input 6.5 ps there, against 10.5 ps
+in the flow's own stage) and on the extraction, which splits the difference
+as follows (FF):
+
+.. table:: Hold at hold store 0 high, wd_in[2] (FF, ps)
+
+   =============================== ============= ======== ============
+   Part                            Global route  Routed   Difference
+   =============================== ============= ======== ============
+   launch clock at the flop        222.5         202.2    -20.3
+   flop to macro pin               87.1          77.7     -9.4
+   capture clock at the macro      237.2         225.2    -12.0
+   of which the macro branch       119.7         117.5    -2.2
+   slack                           14.4          -3.4     -17.8
+   =============================== ============= ======== ============
+
+The branch itself is estimated well. The rest is a bias of the global route's
+estimate, which puts 20 to 35% more capacitance on the nets than OpenRCX finds
+(for example 20.7 against 15.2 fF on the register tree's first net, 5.2
+against 3.3 fF on the path's inverter output). The register tree, with nine
+levels and more wire between the root and the launching flop than the branch
+has, gains more than the branch once routed, and so does the data path. The
+register trees' mean arrivals at FF were 199.7 ps (VDD_SW) and 214.5 ps
+(classifier) estimated against 187.4 and 194.7 ps routed. A second attempt,
+the global route's layer capacitances scaled by 0.75 in the estimate of the
+same netlist, overshot: the trees came out 15 to 32 ps early against the
+routed figures and the worst macro input read -15.9 ps, so no single scale
+corrects the estimate, and it was not adopted. The next attempt would
+calibrate the layer capacitances per layer from the extraction of this run.
+The miss stays listed with its figures.
+
+The whole sign-off run of the release run gave SIGNOFF PASS with 28 checks
+passing and an empty ``signoff/pending``, and wrote ``runs/signoff.csv``. The
+project's own checks passed on the same database (``runs/p9_signoff.txt``).
+
+.. table:: P8 and P9 at sign-off
+
+   ================================= ================== ==================
+   Figure                            P8                 P9
+   ================================= ================== ==================
+   synthesized cells                 80,976             86,994
+   cell area, utilization            11,872 um2, 56.5%  12,387 um2, 57.7%
+   setup slack, SS                   +12.3 ps           +11.4 ps
+   hold slack, FF                    +2.1 ps            +4.4 ps
+   power, workload                   113.5 mW           115.1 mW
+   static drop VDD, VDD_SW, VSS      1.26, 1.45, 2.05%  1.22, 1.46, 2.07%
+   clk skew, SS (clock check)        90.5 ps            72.2 ps
+   port flops about their mean, SS   23.1 ps            26.1 ps
+   port flops about their mean, FF   27.2 ps            26.8 ps
+   port registers, sign-off, SS      26.7 ps            40.4 ps (limit 47.2)
+   clock slew, TT                    23.8 ps            22.9 ps
+   SLVT share                        6.0%               6.4%
+   scan flush                        1,180 shifts       1,196 shifts
+   power cycle                       1,966 cycles       1,966 cycles
+   chip-level check, worst           n/a                +43.2 ps at SS
+   difference against sign-off                          (tolerance 51),
+                                                        +30.1 ps at FF (38)
+   ================================= ================== ==================
+
+The skew of the clock check fell from 90.5 to 72.2 ps at SS, now between the
+registers alone: the latest pin is a hold manager flop (426.0 ps) and the
+earliest a classifier flop (353.8 ps). The VDD_SW tree now comes out about
+17 ps after the ungated one (means of 386.7 to 389.1 ps against 368.2 to
+373.2 ps), the reverse of P8, and the macros sit inside their registers'
+spread. That shift brought sign-off's port register skew, which counts the
+hold manager's ``park_word`` registers as port registers of ``clk``, from
+26.7 to 40.4 ps at SS against its limit of 47.2 ps. The 671 ingress and
+egress port flops that the specification balances are within 26.1 ps (SS)
+and 26.8 ps (FF) of their mean.
+
+A run with ``--release`` on the same database and the new figures followed
+(section 13 below, when done).

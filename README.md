@@ -9,7 +9,7 @@ is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed database of run P8 (runs/runs.rst) with the routing
+The picture is the routed database of run P9 (runs/runs.rst) with the routing
 hidden and the standard cells coloured by the unit they belong to. The
 classifier takes the west edge, with the context macro in the south-west
 corner, and carries the forward band along the south. The VDD_SW region
@@ -21,71 +21,80 @@ of them is given the unit of the cells it drives (or else of its drivers), and
 the tool's clock tree and repair buffers are drawn as other. `make picture`
 redraws it.
 
-## Status
+## Targets
 
-The block is **signed off**: the whole `signoff run` of run P8 ends in
-SIGNOFF PASS (28 checks), and so does a run with `--release` (29), with
-nothing in `signoff/pending`. The RTL is frozen (specification, section
-11.4). Run P7 took the frozen RTL through the flow to GDS; run P8 is the ECO
-stage of commit 4f505f3 on P7's routed database, which closed the last hold
-misses at FF by moving 27 cells to a slower threshold in place (design review
-C10). The project's own checks (scan flush, power cycle, four-state reset,
-clock tree at SS and FF) all pass on P8's final database. The hand-off views
-were rebuilt from it.
-
-Open work and known weaknesses:
-
-- Hold at FF has 2.1 ps of margin. The estimates before routing did not show
-  the macros' late clocks (+10.0 ps at global route, -11.8 ps once routed),
-  so hold at the macro inputs is only known after extraction.
-- The ECO stage changes only thresholds. Its incremental detailed route (hold
-  buffers, stronger macro clock buffers) did not converge on P7 (1,040 and
-  399 violations left) and was removed, so a later change that needs new
-  cells or wires has no scripted stage.
-- The hand-off views are read back by `make check-views` and timed in a
-  chip netlist of two instances by `make check-chip`, whose port slacks agree
-  with sign-off within 51 ps at SS and 38 ps at FF (integration notes,
-  section 10). The Liberty models written for run P8 before that check were
-  timed without parasitics and missed by up to 294 ps; the views rebuilt from
-  the same database pass. The models carry no OCV, and their hold at
-  `apb_pready` is optimistic.
-- Sign-off's port register skew at FF is 30.3 ps over all 853 port registers
-  of `clk` (limit 47.2 ps); the 671 ingress and egress port flops that the
-  specification balances lie within 27.2 ps of their mean.
-
-CI (`.ci/run`) on a clean clone with an empty HOME passed at commit 4f505f3
-in 20 minutes and at commit 7d33a5c (the flow and checks as now) in 25.
-
-Figures below are from runs P7 and P8 at this commit unless a row names
-another run; bench, mutant and coverage figures are of the frozen RTL. Figures
+Every figure below is from run P9, the release run: `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 360632f with an empty
+`build/`, which took 2 h 33 min (runs/runs.rst, section 12, and
+runs/p9_signoff.txt). The commits after 360632f change only documents, run
+records, one line of layout in the bench and a comment in tests/cases. Figures
 that involve the SRAMs rest on the kit's typical-only fakeram views with a 10%
 derate, so timing, power and drop are estimates.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured (run P9) | Source | State |
 |---|---|---|---|---|
 | Ingress rate, in order and overlapping | at least 99 beats per 100 clocks | 100 | bench `+test=rate` | met |
 | In-order latency | 7 clocks | at most 6 edges after capture, asserted | bench | met |
-| Bench runs | all pass | 10 of 10 runs, 14 of 14 items | `make test` | met |
-| Mutants, all modules | 26 of 30 | 28 of 30 | `make test` | met |
-| Mutants, control logic | 14 of 20 | 18 of 20 | `make test` | met |
-| Coverage, lines and branches | 90% | 99.6% and 98.8% | `make test` | met |
-| Protocol models | no error, each under 5 min | 4 runs, no error | `make model` | met |
-| Synthesized cells | planned 48,000 (ceiling 96,000) | 80,967 (R5); 80,976 with the state encodings kept (P7) | runs R5, P7 | within the ceiling; planned size corrected in the specification |
-| Utilization | 54% | 54.8% at the floorplan (56.5% routed, with tree and repair) | R5, P7 | met; outline fixed at RTL freeze |
-| Placed setup WNS, func, SS | no worse than -47 ps | +12.2 ps | run R5, detailed placement | met |
-| Routed setup, every mode, SS | no violation | +12.3 ps | run P8, sign-off | met (estimate) |
-| Hold, every mode, SS and FF | no violation | +2.1 ps at FF (-4.5 ps in P7) | run P8, sign-off | met (estimate) |
-| SLVT share | at most 32% of cells | 6.0% | run P8, `make check-clock` | met |
-| Port registers about their mean arrival | within 30 ps (in_, out_, ev_) | 23.1 ps at SS, 27.2 ps at FF (sign-off, all 853 `clk` port registers: 26.7 and 30.3 ps, limit 47.2) | run P8, `make check-clock`, sign-off | met |
-| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 23.8 ps at TT (limit 60) | run P8, sign-off | met |
-| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.26%, 1.45%, 2.05% | run P8, sign-off | met (estimate) |
-| Power, full-rate workload | recorded | 113.5 mW | run P8, sign-off | estimate |
-| DRC, LVS | kit deck clean | clean | run P8, sign-off | met |
-| Final netlist against the RTL | proved | equal; 66 of 40,961 points (digest partial CRCs) rest on random runs | run P8, sign-off | met |
-| Scan shift through every chain | all 16 chains | pass, 1,180 shift cycles | run P8, `make check-scan-flush` | met |
-| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | run P8, `make check-power-cycle` | met |
-| Four-state reset check | no unknown control output | pass, 698 cycles | run P8, `make check-xcheck` | met |
-| Hand-off models at chip level | port slacks as at sign-off | within 42 ps at SS and 30 ps at FF of sign-off (tolerance 51 and 38) | run P8 database, `make check-chip` | met |
+| Bench runs | all pass | 10 of 10 runs, 14 of 14 items | signoff bench | met |
+| Mutants, all modules | 26 of 30 | 28 of 30 | signoff mutants | met |
+| Mutants, control logic | 14 of 20 | 19 of 20 | signoff mutants | met |
+| Coverage, lines and branches | 90% | 99.6% and 98.8% | signoff coverage | met |
+| Protocol models | no error, each under 5 min | 4 runs, no error (not rerun in P9) | `make model` | met |
+| Synthesized cells | planned 48,000 (ceiling 96,000) | 86,994 | signoff size | within the ceiling; planned size corrected in the specification |
+| Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.7% routed, with tree and repair); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
+| Setup, every mode, SS | no violation | +11.4 ps | signoff slack | met (estimate) |
+| Hold, every mode, SS and FF | no violation | +16.5 ps at SS, +4.4 ps at FF | signoff slack | met (estimate) |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 1.4 to 18.1 ps apart, seven of ten macros over 5 ps | flow logs, runs.rst section 12 | **not met** |
+| SLVT share | at most 32% of cells | 6.4% | `make check-clock` | met |
+| Ingress and egress port flops about their mean | within 30 ps | 26.1 ps at SS, 26.8 ps at FF | `make check-clock` | met |
+| Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 40.4 ps at SS, 27.8 ps at FF | signoff clocks | met |
+| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 22.9 ps at TT (limit 60) | signoff electrical, clocks | met |
+| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.22%, 1.46%, 2.07% | signoff ir | met (estimate) |
+| Power, full-rate workload | recorded | 115.1 mW | signoff power | estimate |
+| DRC, LVS | kit deck clean | clean | signoff drc, lvs | met |
+| Final netlist against the RTL | proved | equal | signoff equiv, rtl | met |
+| Scan shift through every chain | all 16 chains | pass, 1,196 shift cycles | `make check-scan-flush` | met |
+| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | `make check-power-cycle` | met |
+| Four-state reset check | no unknown control output | pass, 698 cycles | `make check-xcheck` | met |
+| Hand-off views timed at chip level | agree with sign-off | within 43.2 ps at SS (tolerance 51) and 30.1 ps at FF (38) | `make check-chip` | met |
+
+## Release 1.0
+
+Release 1.0 is commit 360632f's design, built and judged by run P9. The
+whole `signoff run` ends in SIGNOFF PASS (28 checks, `signoff/pending`
+empty), and the project's own checks pass on the same database: scan flush,
+VDD_SW power cycle, four-state reset, clock tree at SS and FF, the views read
+back and the views timed in a chip netlist. The hand-off views (`make views`)
+are written from that database. Timing, power and IR drop rest on the
+typical-only fakeram views and are estimates, as is every figure of the
+integration notes that involves the SRAMs.
+
+The known weaknesses are listed below.
+
+- Hold at the macro inputs does not agree between global route and the
+  routed database within 5 ps (1.4 to 18.1 ps apart). The macro clock
+  branches are estimated within about 2 ps, but the global route's estimate
+  puts 20 to 35% more capacitance on the nets than the extraction, and the
+  register tree and data paths gain more from that than the branches. One
+  hold miss (-3.3 ps at a hold store input) therefore reaches the ECO stage,
+  which mends it with two cells moved to a slower threshold. A global scaling
+  of the estimate's capacitance overshot and was not adopted (runs.rst,
+  section 12).
+- Hold at FF has 4.4 ps of margin, and setup at SS 11.4 ps after 190 swaps
+  to SLVT in the ECO stage.
+- Sign-off's port register skew at SS is 40.4 ps against its limit of 47.2 ps,
+  since the VDD_SW tree now arrives about 17 ps after the ungated one.
+- The utilization at global placement is 55.4%, 1.4 points above the
+  specified 54%. The outline was fixed at RTL freeze (54.8% then), and the
+  later change for power faults in mid-release added 6,018 cells, most of
+  them the eight-way read of the egress buffer's entries.
+- The ECO stage changes only thresholds. A change that needs new cells or
+  wires on the routed database has no scripted stage; its incremental detailed
+  route did not converge on P7.
+- The chip-level check compares the views with a tolerance of 51 ps at SS and
+  38 ps at FF (doc/integration.rst, section 10), and the hold of `apb_pready`
+  is not compared there.
+- The protocol models (`make model`) were not rerun for this release.
 
 ## Building and testing
 
