@@ -676,5 +676,24 @@ hold manager's ``park_word`` registers as port registers of ``clk``, from
 egress port flops that the specification balances are within 26.1 ps (SS)
 and 26.8 ps (FF) of their mean.
 
-A run with ``--release`` on the same database and the new figures followed
-(section 13 below, when done).
+A run with ``--release`` on the same database followed, with the new
+``runs/signoff.csv``: SIGNOFF PASS, 29 checks, the record check included
+(24 of 24 figures within 2%). Against the record of run P8 the figures moved
+as listed below, and each move has its cause in the two changes of this run.
+
+.. table:: Recorded figures, P8 against P9
+
+   ===================== ========== ========== =====================================
+   Figure                P8         P9         Cause
+   ===================== ========== ========== =====================================
+   synthesized cells     80,976     86,994     the power-fault change (+6,018)
+   cell area             11,872 um2 12,387 um2 the same, and 190 SLVT swaps
+   wire length           594,338 um 617,787 um the same cells, and the macro branches
+   timed endpoints       110,338    112,729    the 296-bit register and its control
+   power                 113.47 mW  115.07 mW  the added cells (the macros draw
+                                               70.0 mW in both)
+   setup slack           +12.3 ps   +11.4 ps   the ECO stage's setup target
+   hold slack            +2.1 ps    +4.4 ps    the macro branches and the ECO
+                                               stage's hold target
+   ===================== ========== ========== =====================================
+
