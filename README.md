@@ -111,8 +111,8 @@ needs the Debian package rumur.
 | `make flow-ci` | a clean run through global placement and the floorplan, constraint and supply checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`: Vt swaps in place), whose database and GDS are the block's |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (8.5 minutes on two cores) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks, both view checks included (hours) |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (7.6 minutes at 8 threads in run P9) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min in run P9) |
 | `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF |
 | `make check-views` | the hand-off LEF and Liberty views read back |
 | `make check-chip` | two Liberty models in a chip netlist against the block's sign-off port slacks at SS and FF (`CHECK_VIEWS`, `CHECK_SIGNOFF`), then with the corners swapped, which must fail |
@@ -120,10 +120,12 @@ needs the Debian package rumur.
 | `make picture` | redraws `runs/layout_routed.png` from the final database (`LAYOUT_DB=X.odb` and `LAYOUT_PNG=Y.png` for another) |
 
 `build/` should be a link to a folder outside the checkout (it is not
-committed); `make` rebuilds every result from committed files. `.ci/run` took
-20 minutes on a clean clone with empty HOME, with the flow on cores 0 to 7
-and the test on cores 8 to 13; by default the flow takes cores 0 to 7 and the
-test cores 8 to 14. A detailed
+committed); `make` rebuilds every result from committed files. `.ci/run`
+passed at commit 6ad71eb in 27 minutes on a clean clone with empty HOME, with
+the flow on cores 8 to 11 at 4 threads and the test on cores 12 to 14 (earlier
+runs with the flow on cores 0 to 7 took 20 to 25 minutes); by default the flow
+takes cores 0 to 7 and the test cores 8 to 14. The commits after 6ad71eb
+change only the README and run records. A detailed
 route of this design takes about 55 minutes and 32 GB at 8 threads; two do not
 fit side by side in 47 GB.
 
