@@ -27,9 +27,9 @@ Every figure below is from run P9, the release run: `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of commit 360632f with an empty
 `build/`, which took 2 h 33 min (runs/runs.rst, section 12, and
 runs/p9_signoff.txt). The commits after 360632f change only documents, run
-records, one line of layout in the bench and a comment in tests/cases. Figures
-that involve the SRAMs rest on the kit's typical-only fakeram views with a 10%
-derate, so timing, power and drop are estimates.
+records, the alignment of one bench line and one line of a written case in
+tests/cases. Figures that involve the SRAMs rest on the kit's typical-only
+fakeram views with a 10% derate, so timing, power and drop are estimates.
 
 | Target | Specification | Measured (run P9) | Source | State |
 |---|---|---|---|---|
