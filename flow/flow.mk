@@ -73,6 +73,21 @@ eco:
 		ECO_ROUNDS=$(ECO_ROUNDS) ECO_PATHS=$(ECO_PATHS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# ------------------------------------------------------------------ layer RC
+# The fast corner's layer capacitances in the flow's estimates are fitted to
+# the extraction of a routed build (scripts/fit_layer_rc.py explains the
+# choice). flow/layer_rc.tcl is committed; this target writes it again from
+# the routed build in FLOW_WORK, named LAYER_RC_RUN in its header.
+LAYER_RC_RUN ?= $(error name the routed run with LAYER_RC_RUN=)
+NET_RC_FILE  = $(FLOW_WORK)/reports/asap7/normalizer/base/net_rc.csv
+
+.PHONY: layer-rc
+layer-rc:
+	$(ORFS) FLOW_VARIANT=base run RUN_SCRIPT=$(FLOW_ROOT)/flow/net_rc.tcl RUN_LOG_NAME_STEM=net_rc \
+		NET_RC_FILE=$(NET_RC_FILE)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/fit_layer_rc.py $(NET_RC_FILE) $(LAYER_RC_RUN) > $(FLOW_ROOT)/flow/layer_rc.tcl.new
+	mv $(FLOW_ROOT)/flow/layer_rc.tcl.new $(FLOW_ROOT)/flow/layer_rc.tcl
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
