@@ -173,18 +173,22 @@ resolutions are listed below.
                            missed its bound by 40 ps once the
                            ports had buffers (run P6).
    C10  macro clock        Each macro's clock buffer stands at    Each macro gets a buffered branch at   signoff slack (hold,
-        latency after      the macro's clock pin, at the top of   the tree: a tap beside a tree driver,  run P9), flow logs
-        routing            the core, 65 to 150 um from the tree   repeaters at most 45 um apart up the   (macro_inputs, run
-                           net that feeds it. The routed wire     pin channel, the last at the pin       P9)
-                           made the macros' clocks late, and 44   (Specification, section 8). Hold
+        latency after      the macro's clock pin, at the top of   the tree: a tap beside a tree driver,  runs P9 and P10),
+        routing            the core, 65 to 150 um from the tree   repeaters at most 45 um apart up the   flow logs
+                           net that feeds it. The routed wire     pin channel, the last at the pin       (macro_inputs, runs
+                           made the macros' clocks late, and 44   (Specification, section 8). Hold       P9 and P10)
                            hold store inputs missed hold at FF    closes in the flow's repair but for
                            by up to 11.8 ps (run P7), which the   one input (-3.3 ps), which the ECO
                            estimates before routing did not show. stage mends with two threshold swaps
-                                                                  (+4.4 ps at FF). Open: the estimate at
-                                                                  global route and the routed hold at
-                                                                  the macro inputs are 1.4 to 18.1 ps
-                                                                  apart, against 5 ps (runs.rst,
-                                                                  section 12).
+                                                                  (+4.4 ps at FF, run P9). Run P10 fits
+                                                                  the fast corner's estimate to the
+                                                                  extraction (flow/layer_rc.tcl): 8 of
+                                                                  the 10 macros then agree within 5 ps.
+                                                                  Open: hold store 0 high (11.3 ps)
+                                                                  and 1 high (7.7 ps) (runs.rst,
+                                                                  section 13). In P10 the flow's repair
+                                                                  leaves 21 endpoints, 20 of them scan
+                                                                  inputs, to the ECO stage (39 swaps).
    C11  wire pieces lost   LVS found 10 wire pieces of the        The ECO stage reads the base run's     signoff lvs (run P7)
         from the GDS       database missing from the GDS, at      extraction and no longer runs
                            segments of a few nm that the router   OpenRCX in its own session; run P7's

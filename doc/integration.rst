@@ -383,7 +383,7 @@ mainly at the outputs.
 
 The fakeram views of the ten macros are typical only and carry a 10% derate at
 SS and FF. Every figure that involves them is therefore an estimate: the
-block's setup and hold slacks (run P9: +11.4 ps setup at SS, +4.4 ps hold at
+block's setup and hold slacks (run P10: +11.5 ps setup at SS, +2.0 ps hold at
 FF), the power (115.1 mW at the full-rate workload) and the static IR drop
 (1.22% on VDD, 1.46% on VDD_SW, 2.07% on VSS), and the macro power of 4.5 mW
 per 256x128 and 2 mW per 128x64 that the IR budget uses. The port budgets of

@@ -203,6 +203,24 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
+   check-scan-flush   P10 eco 6_final.odb  pass   16 chains, as in P9, 1,196 shifts, every clamp open     250 s
+                                                  in every shift
+   check-power-cycle  P10 eco 6_final.odb  pass   1,966 cycles, 565 with the clamps closed, traces        168 s
+                                                  equal
+   check-xcheck       P10 eco 6_final.odb  pass   no unknown control output after reset (698 cycles)     70 s
+   check-clock        P10 eco 6_final.odb  pass   utilization 57.7%, SLVT 6.4%. At SS: ``clk``           106 s
+                                                  insertion 354.8 to 426.4 ps, skew 71.6 ps, ``pclk``
+                                                  skew 4.7 ps, port flops within 24.2 ps of their
+                                                  mean of 373.5 ps. At FF: ``clk`` insertion 201.2
+                                                  to 254.4 ps, skew 53.1 ps, port flops within
+                                                  25.5 ps of their mean of 223.9 ps. From the
+                                                  extracted SPEF
+   check-views        P10 views            pass   795 LEF signal pins, supplies VDD, VDD_SW and VSS,     n/a
+                                                  832 delay tables in each view, fast over slow 0.47
+                                                  to 0.67
+   check-chip         P10 views            pass   1,455 slacks compared at each corner, worst            3 s
+                                                  difference +43.0 ps at SS (tolerance 51) and
+                                                  +29.5 ps at FF (38), both at ``out_ready`` setup
    check-scan-flush   P9 eco 6_final.odb   pass   16 chains (12 x 934 or 935, 650, 651, 651, 81),         259 s
                                                   1,196 shifts, every clamp open in every shift
    check-power-cycle  P9 eco 6_final.odb   pass   1,966 cycles, 565 with the clamps closed, traces        193 s
@@ -263,9 +281,10 @@ writing the netlist and every run of the target.
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
 
-The rows marked P9 are of the final (ECO) database of run P9, the release
-run, in which ``make signoff`` ran every target of this table beside the
-sign-off run. The rows marked P8 are of the run of record before it; the
+The rows marked P10 are of the final (ECO) database of run P10, the run of
+record, and those marked P9 of run P9, the release run before it; in both,
+``make signoff`` ran every target of this table beside the sign-off run.
+The rows marked P8 are of the run of record before P9; the
 other rows are of earlier runs, whose faults are described below
 and are fixed since run P7 (review cases C6 to C8). Run P7's database gave the
 same results as P8's (P8 changed only the threshold of 27 cells); before run
@@ -276,7 +295,7 @@ The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
 with the rail off, the resets held unknown in ``xcheck.sh --selftest``, the
 tightened limits on SLVT share and port flops, the views with their corners
 swapped in check-views, and the models of the other corner in check-chip
-(2,238 slacks apart in run P9). On the final database the port
+(2,217 slacks apart in run P10, 2,238 in P9). On the final database the port
 flops meet their limit with the extracted parasitics and miss it with the
 placement estimate, so a database without SPEF gives only an estimate of
 this figure.

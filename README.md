@@ -9,7 +9,7 @@ is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed database of run P9 (runs/runs.rst) with the routing
+The picture is the routed database of run P10 (runs/runs.rst) with the routing
 hidden and the standard cells coloured by the unit they belong to. The
 classifier takes the west edge, with the context macro in the south-west
 corner, and carries the forward band along the south. The VDD_SW region
@@ -23,15 +23,18 @@ redraws it.
 
 ## Targets
 
-Every figure below is from run P9, the release run: `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 360632f with an empty
-`build/`, which took 2 h 33 min (runs/runs.rst, section 12, and
-runs/p9_signoff.txt). The commits after 360632f change only documents, run
-records, the alignment of one bench line and one line of a written case in
-tests/cases. Figures that involve the SRAMs rest on the kit's typical-only
+Every figure below is from run P10, the run of record: `make signoff
+SIGNOFF_FLAGS=--record` at commit a3a7e4f, begun at the clock tree stage on
+the placement of run P9 (a clean clone of 360632f, whose RTL is unchanged) and
+run to the end in 2 h 01 min (runs/runs.rst, section 13, and
+runs/p10_signoff.txt). Commit a3a7e4f changed only the layer RC of the
+fast corner's estimates, which the stages before the tree do not read: a
+floorplan and placement with it gave the same database as P9's. The commits
+after a3a7e4f change the CI script (a default for FLOW_HOME), documents and
+run records. Figures that involve the SRAMs rest on the kit's typical-only
 fakeram views with a 10% derate, so timing, power and drop are estimates.
 
-| Target | Specification | Measured (run P9) | Source | State |
+| Target | Specification | Measured (run P10) | Source | State |
 |---|---|---|---|---|
 | Ingress rate, in order and overlapping | at least 99 beats per 100 clocks | 100 | bench `+test=rate` | met |
 | In-order latency | 7 clocks | at most 6 edges after capture, asserted | bench | met |
@@ -39,16 +42,16 @@ fakeram views with a 10% derate, so timing, power and drop are estimates.
 | Mutants, all modules | 26 of 30 | 28 of 30 | signoff mutants | met |
 | Mutants, control logic | 14 of 20 | 19 of 20 | signoff mutants | met |
 | Coverage, lines and branches | 90% | 99.6% and 98.8% | signoff coverage | met |
-| Protocol models | no error, each under 5 min | 4 runs, no error, longest 88 s (run beside P9, the RTL's protocol unchanged) | `make model` | met |
+| Protocol models | no error, each under 5 min | 4 runs, no error, longest 88 s (run beside P9, the RTL unchanged since) | `make model` | met |
 | Synthesized cells | planned 48,000 (ceiling 96,000) | 86,994 | signoff size | within the ceiling; planned size corrected in the specification |
-| Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.7% routed, with tree and repair); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
-| Setup, every mode, SS | no violation | +11.4 ps | signoff slack | met (estimate) |
-| Hold, every mode, SS and FF | no violation | +16.5 ps at SS, +4.4 ps at FF | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | 1.4 to 18.1 ps apart, seven of ten macros over 5 ps | flow logs, runs.rst section 12 | **not met** |
+| Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.7% routed in P10, with tree and repair); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
+| Setup, every mode, SS | no violation | +11.5 ps | signoff slack | met (estimate) |
+| Hold, every mode, SS and FF | no violation | +15.8 ps at SS, +2.0 ps at FF (a scan input) | signoff slack | met (estimate) |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps; hold store 0 high 11.3 ps apart, hold store 1 high 7.7 ps (P9: 1 of 10, up to 18.1 ps) | flow logs, runs.rst section 13 | **not met** |
 | SLVT share | at most 32% of cells | 6.4% | `make check-clock` | met |
-| Ingress and egress port flops about their mean | within 30 ps | 26.1 ps at SS, 26.8 ps at FF | `make check-clock` | met |
-| Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 40.4 ps at SS, 27.8 ps at FF | signoff clocks | met |
-| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 22.9 ps at TT (limit 60) | signoff electrical, clocks | met |
+| Ingress and egress port flops about their mean | within 30 ps | 24.2 ps at SS, 25.5 ps at FF | `make check-clock` | met |
+| Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 41.0 ps at SS | signoff clocks | met |
+| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 22.8 ps at TT (limit 60) | signoff electrical, clocks | met |
 | Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.22%, 1.46%, 2.07% | signoff ir | met (estimate) |
 | Power, full-rate workload | recorded | 115.1 mW | signoff power | estimate |
 | DRC, LVS | kit deck clean | clean | signoff drc, lvs | met |
@@ -56,36 +59,46 @@ fakeram views with a 10% derate, so timing, power and drop are estimates.
 | Scan shift through every chain | all 16 chains | pass, 1,196 shift cycles | `make check-scan-flush` | met |
 | VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | `make check-power-cycle` | met |
 | Four-state reset check | no unknown control output | pass, 698 cycles | `make check-xcheck` | met |
-| Hand-off views timed at chip level | agree with sign-off | within 43.2 ps at SS (tolerance 51) and 30.1 ps at FF (38) | `make check-chip` | met |
+| Hand-off views timed at chip level | agree with sign-off | within 43.0 ps at SS (tolerance 51) and 29.5 ps at FF (38) | `make check-chip` | met |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 360632f's design, built and judged by run P9. The
-whole `signoff run` ends in SIGNOFF PASS (28 checks, `signoff/pending`
-empty), a run with `--release` on the same database passes too (29 checks,
-its figures within 2% of `runs/signoff.csv`), and the project's own checks
-pass on the same database: scan flush,
-VDD_SW power cycle, four-state reset, clock tree at SS and FF, the views read
-back and the views timed in a chip netlist. The hand-off views (`make views`)
-are written from that database. Timing, power and IR drop rest on the
-typical-only fakeram views and are estimates, as is every figure of the
-integration notes that involves the SRAMs.
+Release 1.1 is the design of commit 360632f (release 1.0, run P9) laid out
+by the flow of commit a3a7e4f and judged by run P10. The whole `signoff run`
+ends in SIGNOFF PASS (28 checks, `signoff/pending` empty), and the project's
+own checks pass on the same database: scan flush, VDD_SW power cycle,
+four-state reset, clock tree at SS and FF, the views read back and the views
+timed in a chip netlist. The hand-off views (`make views`) are written from
+that database. Timing, power and IR drop rest on the typical-only fakeram
+views and are estimates, as is every figure of the integration notes that
+involves the SRAMs.
+
+The flow's estimates changed in one place: the fast corner's layer
+capacitances are fitted to the extraction of run P9 over the clock nets
+(`flow/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`; `make layer-rc`
+makes it again from a routed build), while the slow corner keeps the kit's
+values, since setup at SS is set by long data nets whose routed resistance
+the kit's higher capacitance partly covers (runs.rst, section 13).
 
 The known weaknesses are listed below.
 
 - Hold at the macro inputs does not agree between global route and the
-  routed database within 5 ps (1.4 to 18.1 ps apart). The macro clock
-  branches are estimated within about 2 ps, but the global route's estimate
-  puts 20 to 35% more capacitance on the nets than the extraction, and the
-  register tree and data paths gain more from that than the branches. One
-  hold miss (-3.3 ps at a hold store input) therefore reaches the ECO stage,
-  which mends it with two cells moved to a slower threshold. A global scaling
-  of the estimate's capacitance overshot and was not adopted (runs.rst,
-  section 12).
-- Hold at FF has 4.4 ps of margin, and setup at SS 11.4 ps after 190 swaps
-  to SLVT in the ECO stage.
-- Sign-off's port register skew at SS is 40.4 ps against its limit of 47.2 ps,
-  since the VDD_SW tree now arrives about 17 ps after the ungated one.
+  routed database within 5 ps at two of the ten macros: hold store 0 high
+  (11.3 ps apart) and hold store 1 high (7.7 ps). The other eight agree
+  within 4.5 ps and the differences now lie on both sides of zero (P9: one
+  macro within 5 ps, all routed figures lower, up to 18.1 ps). With one
+  layer RC for every net, short data nets that the estimate puts above their
+  extraction set the limit. The second of three attempts, a global
+  capacitance scale in P9, turned out void (its layers had lost their
+  resistance), so only two well-founded attempts have been made.
+- Hold at FF has 2.0 ps of margin (P9: 4.4 ps). The flow's repair left 21
+  endpoints under hold at FF on the routed database (worst -2.8 ps), 20 of
+  them scan inputs where a chain steps between two register leaves whose
+  routed leaf wire has about twice the estimated resistance; the ECO stage
+  mended them with 39 cells moved to a slower threshold, and setup with 193
+  swaps to SLVT (+11.5 ps at SS).
+- Sign-off's port register skew at SS is 41.0 ps against its limit of 47.2 ps,
+  since the VDD_SW tree arrives about 17 ps after the ungated one.
 - The utilization at global placement is 55.4%, 1.4 points above the
   specified 54%. The outline was fixed at RTL freeze (54.8% then), and the
   later change for power faults in mid-release added 6,018 cells, most of
@@ -96,6 +109,12 @@ The known weaknesses are listed below.
 - The chip-level check compares the views with a tolerance of 51 ps at SS and
   38 ps at FF (doc/integration.rst, section 10), and the hold of `apb_pready`
   is not compared there.
+- The integration notes (doc/integration.rst) give the views' figures of run
+  P9 and were not redone but for the block's slacks in section 11. The
+  clock latency at the ports and the port flops' mean arrival moved by at
+  most 0.2 ps in P10, but the worst sign-off slack of a port group moved by
+  up to 25.2 ps (hold of `apb_pwrite` at SS, 39.4 to 64.6 ps; setup of
+  `in_flow` at SS, 67.8 to 42.9 ps), from the check-chip logs of both runs.
 
 ## Building and testing
 
@@ -111,8 +130,8 @@ needs the Debian package rumur.
 | `make flow-ci` | a clean run through global placement and the floorplan, constraint and supply checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`: Vt swaps in place), whose database and GDS are the block's |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (7.6 minutes at 8 threads in run P9) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min in run P9) |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (7.5 minutes at 8 threads in run P10) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min from a clean build in run P9; 2 h 01 min from the tree stage in P10) |
 | `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF |
 | `make check-views` | the hand-off LEF and Liberty views read back |
 | `make check-chip` | two Liberty models in a chip netlist against the block's sign-off port slacks at SS and FF (`CHECK_VIEWS`, `CHECK_SIGNOFF`), then with the corners swapped, which must fail |
@@ -121,11 +140,11 @@ needs the Debian package rumur.
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run`
-passed at commit 6ad71eb in 27 minutes on a clean clone with empty HOME, with
-the flow on cores 8 to 11 at 4 threads and the test on cores 12 to 14 (earlier
-runs with the flow on cores 0 to 7 took 20 to 25 minutes); by default the flow
-takes cores 0 to 7 and the test cores 8 to 14. The commits after 6ad71eb
-change only the README and run records. A detailed
+passed at commit e666c92 in 25 minutes on a clean clone under `env -i` with
+only PATH and an empty HOME, with the flow on cores 8 to 11 at 4 threads and
+the test on cores 12 to 14 (earlier runs with the flow on cores 0 to 7 took 20
+to 25 minutes); by default the flow takes cores 0 to 7 and the test cores 8 to
+14. The commits after e666c92 change only documents and run records. A detailed
 route of this design takes about 55 minutes and 32 GB at 8 threads; two do not
 fit side by side in 47 GB.
 
