@@ -65,8 +65,9 @@ fakeram views with a 10% derate, so timing, power and drop are estimates.
 
 Release 1.1 is the design of commit 360632f (release 1.0, run P9) laid out
 by the flow of commit a3a7e4f and judged by run P10. The whole `signoff run`
-ends in SIGNOFF PASS (28 checks, `signoff/pending` empty), and the project's
-own checks pass on the same database: scan flush, VDD_SW power cycle,
+ends in SIGNOFF PASS (28 checks, `signoff/pending` empty), a run with
+`--release` on the same database passes too (29 checks, its figures within 2%
+of `runs/signoff.csv`), and the project's own checks pass on the same database: scan flush, VDD_SW power cycle,
 four-state reset, clock tree at SS and FF, the views read back and the views
 timed in a chip netlist. The hand-off views (`make views`) are written from
 that database. Timing, power and IR drop rest on the typical-only fakeram
