@@ -137,6 +137,7 @@ needs the Debian package rumur.
 | `make check-views` | the hand-off LEF and Liberty views read back |
 | `make check-chip` | two Liberty models in a chip netlist against the block's sign-off port slacks at SS and FF (`CHECK_VIEWS`, `CHECK_SIGNOFF`), then with the corners swapped, which must fail |
 | `make model` | the Murphi models (outside CI) |
+| `make layer-rc LAYER_RC_RUN=Pn` | writes `flow/layer_rc.tcl` again from the routed build in `build/flow`: each net's global-route estimate against the extraction (`flow/net_rc.tcl`), then the fit of the fast corner's layer capacitances over the clock nets (`scripts/fit_layer_rc.py`); the committed file is from run P9 |
 | `make picture` | redraws `runs/layout_routed.png` from the final database (`LAYOUT_DB=X.odb` and `LAYOUT_PNG=Y.png` for another) |
 
 `build/` should be a link to a folder outside the checkout (it is not
