@@ -65,6 +65,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/pdn_join.tcl
 export PLACE_DENSITY          = 0.62
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/port_flops.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/macro_wires.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/region_cells.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
