@@ -8,16 +8,16 @@ normalizer,bench_one_beat_1_beats_per_100_clocks,77.1
 normalizer,bench_workload_beats_per_100_clocks,91.8
 normalizer,bench_workload_end_ns,5161.5
 normalizer,bench_workload_start_ns,447.4
-normalizer,cell_area_um2,12389.8
+normalizer,cell_area_um2,12314.1
 normalizer,core_area_um2,42515.3
 normalizer,die_area_um2,44423.5
-normalizer,excepted_endpoints,3014
+normalizer,excepted_endpoints,3012
 normalizer,exceptions,20
-normalizer,hold_slack_ns,0.002025
+normalizer,hold_slack_ns,0.00493
 normalizer,max_delays_ns,0.943
 normalizer,period_ns,0.943
-normalizer,power_mw,115.082
-normalizer,setup_slack_ns,0.011525
+normalizer,power_mw,115.274
+normalizer,setup_slack_ns,0.010707
 normalizer,synth_cells,86994
-normalizer,timed_endpoints,112729
-normalizer,wire_length_um,618076
+normalizer,timed_endpoints,112728
+normalizer,wire_length_um,619654
