@@ -173,10 +173,10 @@ resolutions are listed below.
                            missed its bound by 40 ps once the
                            ports had buffers (run P6).
    C10  macro clock        Each macro's clock buffer stands at    Each macro gets a buffered branch at   signoff slack (hold,
-        latency after      the macro's clock pin, at the top of   the tree: a tap beside a tree driver,  runs P9 and P10),
+        latency after      the macro's clock pin, at the top of   the tree: a tap beside a tree driver,  runs P9 to P11),
         routing            the core, 65 to 150 um from the tree   repeaters at most 45 um apart up the   flow logs
                            net that feeds it. The routed wire     pin channel, the last at the pin       (macro_inputs, runs
-                           made the macros' clocks late, and 44   (Specification, section 8). Hold       P9 and P10)
+                           made the macros' clocks late, and 44   (Specification, section 8). Hold       P9 to P11)
                            hold store inputs missed hold at FF    closes in the flow's repair but for
                            by up to 11.8 ps (run P7), which the   one input (-3.3 ps), which the ECO
                            estimates before routing did not show. stage mends with two threshold swaps
@@ -184,15 +184,17 @@ resolutions are listed below.
                                                                   the fast corner's estimate to the
                                                                   extraction (flow/layer_rc.tcl): 8 of
                                                                   the 10 macros then agree within 5 ps.
-                                                                  Open after three attempts: hold
-                                                                  store 0 high (11.3 ps) and 1 high
-                                                                  (7.7 ps), set by the scatter of long
-                                                                  data nets about any layer RC
-                                                                  (runs.rst, sections 13 and 14;
-                                                                  ``make check-macro-inputs``). In P10
-                                                                  the flow's repair leaves 21
-                                                                  endpoints, 20 of them scan inputs,
-                                                                  to the ECO stage (39 swaps).
+                                                                  Run P11 buffers every data net into a
+                                                                  macro to 35 um before the placement
+                                                                  repair (flow/macro_wires.tcl): the
+                                                                  hold stores agree within 4.4 ps and
+                                                                  hold closes in the flow's repair (+4.9
+                                                                  ps at FF, no hold swap). Open after
+                                                                  four attempts: the context macro (+6.3
+                                                                  ps, address nets kept long for setup)
+                                                                  and digest bank 1 (-5.2 ps, in the
+                                                                  clocks); runs.rst, sections 13 to 15,
+                                                                  and ``make check-macro-inputs``.
    C11  wire pieces lost   LVS found 10 wire pieces of the        The ECO stage reads the base run's     signoff lvs (run P7)
         from the GDS       database missing from the GDS, at      extraction and no longer runs
                            segments of a few nm that the router   OpenRCX in its own session; run P7's

@@ -203,6 +203,24 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
+   check-scan-flush   P11 eco 6_final.odb  pass   16 chains, as in P9, 1,196 shifts, every clamp open     198 s
+                                                  in every shift
+   check-power-cycle  P11 eco 6_final.odb  pass   1,966 cycles, 565 with the clamps closed, traces        142 s
+                                                  equal
+   check-xcheck       P11 eco 6_final.odb  pass   no unknown control output after reset (698 cycles)     62 s
+   check-clock        P11 eco 6_final.odb  pass   utilization 57.5%, SLVT 6.3%. At SS: ``clk``           86 s
+                                                  insertion 354.7 to 403.1 ps, skew 48.4 ps, ``pclk``
+                                                  skew 4.3 ps, port flops within 21.3 ps of their
+                                                  mean of 375.4 ps. At FF: ``clk`` insertion 199.2
+                                                  to 245.8 ps, skew 46.6 ps, port flops within
+                                                  20.6 ps of their mean of 225.1 ps. From the
+                                                  extracted SPEF
+   check-views        P11 views            pass   795 LEF signal pins, supplies VDD, VDD_SW and VSS,     n/a
+                                                  832 delay tables in each view, fast over slow 0.47
+                                                  to 0.71
+   check-chip         P11 views            pass   1,455 slacks compared at each corner, worst            2 s
+                                                  difference +42.8 ps at SS (tolerance 51) and
+                                                  +28.7 ps at FF (38), both at ``out_ready`` setup
    check-scan-flush   P10 eco 6_final.odb  pass   16 chains, as in P9, 1,196 shifts, every clamp open     250 s
                                                   in every shift
    check-power-cycle  P10 eco 6_final.odb  pass   1,966 cycles, 565 with the clamps closed, traces        168 s
@@ -281,9 +299,10 @@ writing the netlist and every run of the target.
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
 
-The rows marked P10 are of the final (ECO) database of run P10, the run of
-record, and those marked P9 of run P9, the release run before it; in both,
-``make signoff`` ran every target of this table beside the sign-off run.
+The rows marked P11 are of the final (ECO) database of run P11, the run of
+record, those marked P10 of run P10 before it, and those marked P9 of run
+P9, the release run before that; in each, ``make signoff`` ran every target
+of this table beside the sign-off run.
 The rows marked P8 are of the run of record before P9; the
 other rows are of earlier runs, whose faults are described below
 and are fixed since run P7 (review cases C6 to C8). Run P7's database gave the
@@ -295,7 +314,7 @@ The failing inputs failed in every run: ``+break_chain`` at shift 605 of chain
 with the rail off, the resets held unknown in ``xcheck.sh --selftest``, the
 tightened limits on SLVT share and port flops, the views with their corners
 swapped in check-views, and the models of the other corner in check-chip
-(2,217 slacks apart in run P10, 2,238 in P9). On the final database the port
+(2,223 slacks apart in run P11, 2,217 in P10, 2,238 in P9). On the final database the port
 flops meet their limit with the extracted parasitics and miss it with the
 placement estimate, so a database without SPEF gives only an estimate of
 this figure.
