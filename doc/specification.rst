@@ -848,6 +848,12 @@ path from a flop to the macro's inputs about 750 ps after the 55 ps derated
 setup. The macro inputs also need 50 ps of hold. These figures rest on
 typical-only models and are estimates.
 
+Every net on a data path into a macro input is buffered to at most 35 um
+before the placement repair, so that hold at the macro inputs is estimated
+before routing as it is routed. Nets on paths with less than 60 ps of setup
+slack at placement, which include the context and digest address paths,
+keep their wires.
+
 The SRAM read loops are the context read into classification, the digest
 read-modify-write with its forwarding compare and the descriptor read into the
 placement decision. The hold manager registers the link write that the

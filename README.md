@@ -9,7 +9,7 @@ is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed database of run P10 (runs/runs.rst) with the routing
+The picture is the routed database of run P11 (runs/runs.rst) with the routing
 hidden and the standard cells coloured by the unit they belong to. The
 classifier takes the west edge, with the context macro in the south-west
 corner, and carries the forward band along the south. The VDD_SW region
@@ -18,24 +18,22 @@ release logic in the north. The four digest banks stand in the north-east and
 the egress merge along the east edge. Fillers, taps and tie cells are not
 drawn. Synthesis leaves most combinational cells without a unit name, so each
 of them is given the unit of the cells it drives (or else of its drivers), and
-the tool's clock tree and repair buffers are drawn as other. `make picture`
-redraws it.
+the tool's clock tree, repair buffers and repeaters are drawn as other. `make
+picture` redraws it.
 
 ## Targets
 
-Every figure below is from run P10, the run of record: `make signoff
-SIGNOFF_FLAGS=--record` at commit a3a7e4f, begun at the clock tree stage on
-the placement of run P9 (a clean clone of 360632f, whose RTL is unchanged) and
-run to the end in 2 h 01 min (runs/runs.rst, section 13, and
-runs/p10_signoff.txt). Commit a3a7e4f changed only the layer RC of the
-fast corner's estimates, which the stages before the tree do not read: a
-floorplan and placement with it gave the same database as P9's. The commits
-after a3a7e4f change the CI script (a default for FLOW_HOME), documents,
-run records and the check of the macro inputs, which reads the flow's logs and
-changes no flow script. Figures that involve the SRAMs rest on the kit's typical-only
-fakeram views with a 10% derate, so timing, power and drop are estimates.
+Every figure below is from run P11, the run of record: commit e791eaa, run
+from run P10's global placement (the stages up to it read nothing that
+changed) with `make final` and then `make signoff SIGNOFF_FLAGS=--record`,
+in 1 h 40 min (runs/runs.rst, section 15, and runs/p11_signoff.txt). Commit
+e791eaa adds repeaters on the data paths into the macros before the
+placement repair; the RTL is release 1.0's (commit 360632f). The commits
+after it change documents, run records and the pending list. Figures that
+involve the SRAMs rest on the kit's typical-only fakeram views with a 10%
+derate, so timing, power and drop are estimates.
 
-| Target | Specification | Measured (run P10) | Source | State |
+| Target | Specification | Measured (run P11) | Source | State |
 |---|---|---|---|---|
 | Ingress rate, in order and overlapping | at least 99 beats per 100 clocks | 100 | bench `+test=rate` | met |
 | In-order latency | 7 clocks | at most 6 edges after capture, asserted | bench | met |
@@ -45,71 +43,71 @@ fakeram views with a 10% derate, so timing, power and drop are estimates.
 | Coverage, lines and branches | 90% | 99.6% and 98.8% | signoff coverage | met |
 | Protocol models | no error, each under 5 min | 4 runs, no error, longest 88 s (run beside P9, the RTL unchanged since) | `make model` | met |
 | Synthesized cells | planned 48,000 (ceiling 96,000) | 86,994 | signoff size | within the ceiling; planned size corrected in the specification |
-| Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.7% routed in P10, with tree and repair); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
-| Setup, every mode, SS | no violation | +11.5 ps | signoff slack | met (estimate) |
-| Hold, every mode, SS and FF | no violation | +15.8 ps at SS, +2.0 ps at FF (a scan input) | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps; hold store 0 high 11.3 ps apart, hold store 1 high 7.7 ps (P9: 1 of 10, up to 18.1 ps) | `make check-macro-inputs`, runs.rst sections 13 and 14 | **not met** after three attempts, pending |
-| SLVT share | at most 32% of cells | 6.4% | `make check-clock` | met |
-| Ingress and egress port flops about their mean | within 30 ps | 24.2 ps at SS, 25.5 ps at FF | `make check-clock` | met |
-| Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 41.0 ps at SS | signoff clocks | met |
-| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 22.8 ps at TT (limit 60) | signoff electrical, clocks | met |
-| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.22%, 1.46%, 2.07% | signoff ir | met (estimate) |
-| Power, full-rate workload | recorded | 115.1 mW | signoff power | estimate |
+| Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.5% routed in P11, with tree, repair and repeaters); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
+| Setup, every mode, SS | no violation | +10.7 ps | signoff slack | met (estimate) |
+| Hold, every mode, SS and FF | no violation | +18.8 ps at SS, +4.9 ps at FF (a scan input) | signoff slack | met (estimate) |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 15 | **not met** after four attempts, pending |
+| SLVT share | at most 32% of cells | 6.3% | `make check-clock` | met |
+| Ingress and egress port flops about their mean | within 30 ps | 21.3 ps at SS, 20.6 ps at FF | `make check-clock` | met |
+| Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 20.7 ps at SS | signoff clocks | met |
+| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 28.6 ps at TT (limit 60) | signoff electrical, clocks | met |
+| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.22%, 1.46%, 2.06% | signoff ir | met (estimate) |
+| Power, full-rate workload | recorded | 115.3 mW | signoff power | estimate |
 | DRC, LVS | kit deck clean | clean | signoff drc, lvs | met |
 | Final netlist against the RTL | proved | equal | signoff equiv, rtl | met |
 | Scan shift through every chain | all 16 chains | pass, 1,196 shift cycles | `make check-scan-flush` | met |
 | VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | `make check-power-cycle` | met |
 | Four-state reset check | no unknown control output | pass, 698 cycles | `make check-xcheck` | met |
-| Hand-off views timed at chip level | agree with sign-off | within 43.0 ps at SS (tolerance 51) and 29.5 ps at FF (38) | `make check-macro-inputs` | hold at each macro's inputs at FF from the global route's and the ECO stage's logs, within 5 ps, after four cases in `tests/cases` (one pass, three fails); not part of `make signoff`, and fails on run P10 (pending) |
-| `make check-chip` | met |
+| Hand-off views timed at chip level | agree with sign-off | within 42.8 ps at SS (tolerance 51) and 28.7 ps at FF (38) | `make check-chip` | met |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design of commit 360632f (release 1.0, run P9) laid out
-by the flow of commit a3a7e4f and judged by run P10. The whole `signoff run`
-ends in SIGNOFF PASS (28 checks, `signoff/pending` then empty), a run with
-`--release` on the same database passes too (29 checks, its figures within 2%
-of `runs/signoff.csv`), and the project's own checks pass on the same database: scan flush, VDD_SW power cycle,
-four-state reset, clock tree at SS and FF, the views read back and the views
-timed in a chip netlist. At commit a9040e9, with the row
-`check-macro-inputs` in `signoff/pending` (a project row, which the command
-does not judge), a whole run on the same database gave SIGNOFF PASS again
-(29 checks, the record 24 of 24 within 2%). The hand-off views (`make views`)
-are written from that database. Timing, power and IR drop rest on the typical-only fakeram
-views and are estimates, as is every figure of the integration notes that
-involves the SRAMs.
+Release 1.2 is the design of commit 360632f (release 1.0) laid out by the
+flow of commit e791eaa and judged by run P11. The whole `signoff run` ends in
+SIGNOFF PASS (28 checks; the project row `check-macro-inputs` in
+`signoff/pending` is not judged by the command), a run with `--release` on
+the same database passes too (29 checks, its figures within 2% of
+`runs/signoff.csv`), and these own checks pass on the same database: scan
+flush, VDD_SW power cycle, four-state reset, clock tree at SS and FF, the
+views read back and the views timed in a chip netlist. The block is
+nevertheless **not signed off**: the agreement of hold at the macro inputs
+between the global route and the routed database is missed, its check (`make
+check-macro-inputs`) fails, and it stands in `signoff/pending`. The hand-off
+views (`make views`) are written from P11's database. Timing, power and IR
+drop rest on the typical-only fakeram views and are estimates, as is every
+figure of the integration notes that involves the SRAMs.
 
-The flow's estimates changed in one place: the fast corner's layer
-capacitances are fitted to the extraction of run P9 over the clock nets
+The flow differs from release 1.1 (run P10) in one stage: before the
+placement repair, every net on a data path into a macro input with at least
+60 ps of setup slack is buffered to at most 35 um with small RVT repeaters
+(`flow/macro_wires.tcl`, 1,346 repeaters in P11). The fast corner's layer
+capacitances stay fitted to the extraction of run P9 over the clock nets
 (`flow/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`; `make layer-rc`
 makes it again from a routed build), while the slow corner keeps the kit's
-values, since setup at SS is set by long data nets whose routed resistance
-the kit's higher capacitance partly covers (runs.rst, section 13).
+values (runs.rst, section 13).
 
 The known weaknesses are listed below.
 
 - Hold at the macro inputs does not agree between global route and the
-  routed database within 5 ps at two of the ten macros: hold store 0 high
-  (11.3 ps apart) and hold store 1 high (7.7 ps). The other eight agree
-  within 4.5 ps and the differences lie on both sides of zero (P9: one
-  macro within 5 ps, all routed figures lower, up to 18.1 ps). Three
-  well-founded attempts missed it: the kit's layer RC (P9), the fast corner
-  fitted to the clock nets (P10, the best), and clock and data nets each at
-  their own fit, timed on P10's netlist (4 of 10, not taken into the flow).
-  Pin by pin, the clocks agree within a few ps; the limit is the scatter of
-  long data nets into the hold stores about any layer RC, 6.5 to 7.5 ps per
-  input at FF (runs.rst, section 14). The item stands in `signoff/pending`
-  under `check-macro-inputs`, which fails on P10's logs with these two
-  misses. Hold at those inputs closes once the ECO stage has run (hold
-  store 0 high was at -0.2 ps at one input before it).
-- Hold at FF has 2.0 ps of margin (P9: 4.4 ps). The flow's repair left 21
-  endpoints under hold at FF on the routed database (worst -2.8 ps), 20 of
-  them scan inputs where a chain steps between two register leaves whose
-  routed leaf wire has about twice the estimated resistance; the ECO stage
-  mended them with 39 cells moved to a slower threshold, and setup with 193
-  swaps to SLVT (+11.5 ps at SS).
-- Sign-off's port register skew at SS is 41.0 ps against its limit of 47.2 ps,
-  since the VDD_SW tree arrives about 17 ps after the ungated one.
+  routed database within 5 ps at two of the ten macros: the context macro
+  (6.3 ps apart, routed above the estimate) and digest bank 1 (5.2 ps,
+  routed below). The four hold stores now agree within 4.4 ps (P10: up to
+  11.3 ps). Four well-founded attempts missed the target: the kit's layer RC
+  (P9), the fast corner fitted to the clock nets (P10), clock and data nets
+  each at their own fit, timed on P10's netlist (not taken into the flow),
+  and repeaters on the data nets into the macros (P11, the best). The
+  context's worst inputs are address pins whose nets keep their 100 um
+  wires, since the context address has no setup slack for repeaters, and
+  digest bank 1 differs in its clocks by a few ps (runs.rst, section 15).
+  The item stands in `signoff/pending` under `check-macro-inputs`, which
+  fails on P11's logs with these two misses. Hold at every macro input
+  closes in the flow's own repair.
+- The data paths into the hold stores still come out 3 to 7 ps slower
+  routed than estimated on average, with a scatter of 4.2 to 7.2 ps per
+  input at FF; the worst inputs agree, the average does not.
+- Hold at FF has 4.9 ps of margin, at a scan input. The flow's repair now
+  closes hold on the routed database without the ECO stage, which made 131
+  setup swaps to SLVT (+10.7 ps at SS) and none for hold.
 - The utilization at global placement is 55.4%, 1.4 points above the
   specified 54%. The outline was fixed at RTL freeze (54.8% then), and the
   later change for power faults in mid-release added 6,018 cells, most of
@@ -135,11 +133,11 @@ needs the Debian package rumur.
 | `make flow-ci` | a clean run through global placement and the floorplan, constraint and supply checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`: Vt swaps in place), whose database and GDS are the block's |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (7.5 minutes at 8 threads in run P10) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min from a clean build in run P9; 2 h 01 min from the tree stage in P10) |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (6.2 minutes at 8 threads in run P11) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min from a clean build in run P9; 2 h 01 min from the tree stage in P10; 1 h 40 min from global placement in P11) |
 | `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF |
 | `make check-views` | the hand-off LEF and Liberty views read back |
-| `make check-macro-inputs` | hold at each macro's inputs at FF from the global route's and the ECO stage's logs, within 5 ps, after four cases in `tests/cases` (one pass, three fails); not part of `make signoff`, and fails on run P10 (pending) |
+| `make check-macro-inputs` | hold at each macro's inputs at FF from the global route's and the ECO stage's logs, within 5 ps, after four cases in `tests/cases` (one pass, three fails); not part of `make signoff`, and fails on run P11 (pending) |
 | `make check-chip` | two Liberty models in a chip netlist against the block's sign-off port slacks at SS and FF (`CHECK_VIEWS`, `CHECK_SIGNOFF`), then with the corners swapped, which must fail |
 | `make model` | the Murphi models (outside CI) |
 | `make layer-rc LAYER_RC_RUN=Pn` | writes `flow/layer_rc.tcl` again from the routed build in `build/flow`: each net's global-route estimate against the extraction (`flow/net_rc.tcl`), then the fit of the fast corner's layer capacitances over the clock nets (`scripts/fit_layer_rc.py`); the committed file is from run P9 |
@@ -147,12 +145,11 @@ needs the Debian package rumur.
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run`
-passed at commit 6362b8c in 23 minutes on a clean clone under `env -i` with
-only PATH and an empty HOME, with the flow on cores 0 to 7 at 8 threads and
-the test on cores 8 to 14, which are the defaults (at e666c92, with the flow on
-cores 8 to 11 at 4 threads, it took 25 minutes). The commits after 6362b8c
-change only documents. A detailed
-route of this design takes about 55 minutes and 32 GB at 8 threads; two do not
+passed at commit f4a9531 in 22 minutes on a clean clone under `env -i` with
+only PATH and an empty HOME, with the flow on cores 8 to 11 at 4 threads and
+the test on cores 12 to 14 (at 6362b8c, on the default cores 0 to 7 and 8 to
+14, it took 23 minutes). The commits after f4a9531 change only documents.
+A detailed route of this design takes about 55 minutes and 32 GB at 8 threads; two do not
 fit side by side in 47 GB.
 
 ## Contents
