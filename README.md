@@ -46,7 +46,7 @@ derate, so timing, power and drop are estimates.
 | Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.5% routed in P11, with tree, repair and repeaters); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
 | Setup, every mode, SS | no violation | +10.7 ps | signoff slack | met (estimate) |
 | Hold, every mode, SS and FF | no violation | +18.8 ps at SS, +4.9 ps at FF (a scan input) | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 15 | **not met** after four attempts, pending |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 16 | **not met** after four attempts, pending |
 | SLVT share | at most 32% of cells | 6.3% | `make check-clock` | met |
 | Ingress and egress port flops about their mean | within 30 ps | 21.3 ps at SS, 20.6 ps at FF | `make check-clock` | met |
 | Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 20.7 ps at SS | signoff clocks | met |
@@ -97,8 +97,10 @@ The known weaknesses are listed below.
   each at their own fit, timed on P10's netlist (not taken into the flow),
   and repeaters on the data nets into the macros (P11, the best). The
   context's worst inputs are address pins whose nets keep their 100 um
-  wires, since the context address has no setup slack for repeaters, and
-  digest bank 1 differs in its clocks by a few ps (runs.rst, section 15).
+  wires, since the context address has 2 to 13 ps of setup at placement and
+  no room for repeaters, and at digest bank 1 three clock branch segments,
+  each estimated within 3.5 ps, add up to 8 ps late (runs.rst, sections 15
+  and 16). No fifth attempt was found that these figures would justify.
   The item stands in `signoff/pending` under `check-macro-inputs`, which
   fails on P11's logs with these two misses. Hold at every macro input
   closes in the flow's own repair.
