@@ -46,7 +46,7 @@ derate, so timing, power and drop are estimates.
 | Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.5% routed in P11, with tree, repair and repeaters); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
 | Setup, every mode, SS | no violation | +10.7 ps | signoff slack | met (estimate) |
 | Hold, every mode, SS and FF | no violation | +18.8 ps at SS, +4.9 ps at FF (a scan input) | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 17 | **not met** after six attempts (P12 and P13: 7 of 10), pending |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 18 | **not met** after six attempts (P12 and P13: 7 of 10), pending |
 | SLVT share | at most 32% of cells | 6.3% | `make check-clock` | met |
 | Ingress and egress port flops about their mean | within 30 ps | 21.3 ps at SS, 20.6 ps at FF | `make check-clock` | met |
 | Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 20.7 ps at SS | signoff clocks | met |
@@ -103,8 +103,10 @@ The known weaknesses are listed below.
   P13 the context and two hold stores came out 5.2 ps apart. Between P11
   and P13 only 15 nets changed, and the other macros' differences moved by
   up to 5.4 ps, so the scatter of a new route at each macro's worst input
-  is as large as the target (runs.rst, sections 16 and 17). P12 and P13 were not taken further, and the flow is
-  P11's. The item stands in `signoff/pending` under `check-macro-inputs`,
+  is as large as the target (runs.rst, sections 16 and 17). The router adds
+  no scatter of its own: P11's global route, routed again at 12 threads
+  (P14), gave P11's database exactly (section 18). P12 and P13 were not
+  taken further, and the flow is P11's. The item stands in `signoff/pending` under `check-macro-inputs`,
   which fails on P11's logs with the two misses above. Hold at every macro
   input closes in the flow's own repair.
 - The data paths into the hold stores still come out 3 to 7 ps slower
@@ -155,8 +157,8 @@ only the system PATH and an empty HOME, with the flow on cores 8 to 11 at 4
 threads and the test on cores 12 to 14 (flow-ci 1,249 s); docutils came from
 apt, since the system Python refuses pip. The commit after bde0580 changes only this
 README.
-A detailed route of this design takes about 55 minutes and 32 GB at 8 threads; two do not
-fit side by side in 47 GB.
+A detailed route of this design takes about 55 minutes and 32 GB at 8 threads (37 minutes
+at 12 threads, with the same result, in run P14); two do not fit side by side in 47 GB.
 
 ## Contents
 
