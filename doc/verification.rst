@@ -286,8 +286,8 @@ of its flow in flight.
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic, and a mutant is caught when a run fails or hangs with it. Coverage is
-taken over all runs together. The results of the bench on the frozen RTL are
-listed below.
+taken over all runs together. The results of the bench on release 1.0's RTL
+(commit 360632f), from the CI run of commit 3a0c2ac, are listed below.
 
 .. table:: Mutants and coverage
 
@@ -295,7 +295,7 @@ listed below.
    Measure                   Result       Bar
    ========================= ============ ========
    mutants, all modules      28 of 30     26
-   mutants, control logic    18 of 20     14
+   mutants, control logic    19 of 20     14
    RTL lines                 99.6%        90%
    RTL branches              98.8%        90%
    ========================= ============ ========
@@ -307,9 +307,10 @@ write-back queue that stays free while it holds a flow's write-back.
 
 The survivors of the draw before the freeze are listed below with the reason.
 They change nothing that the specification defines at the ports of the RTL, or
-need a run far longer than the bench allows. On the frozen RTL four of them
-survive: the clamp enable, the egress buffer's cut, the counter bit and the
-release unit's list-left flag; the other two are caught or proved equivalent.
+need a run far longer than the bench allows. On release 1.0's RTL three of
+them survive: the clamp enable, the egress buffer's cut and the counter bit.
+The release unit's list-left flag was not drawn there, and the other two are
+caught or proved equivalent.
 
 .. table:: Survivors
 

@@ -152,11 +152,12 @@ needs the Debian package rumur.
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run`
-passed at commit bde0580 in 22 minutes on a clean clone under `env -i` with
+passed at commit 3a0c2ac in 23 minutes on a clean clone under `env -i` with
 only the system PATH and an empty HOME, with the flow on cores 8 to 11 at 4
-threads and the test on cores 12 to 14 (flow-ci 1,249 s); docutils came from
-apt, since the system Python refuses pip. The commit after bde0580 changes only this
-README.
+threads and the test on cores 12 to 14 (flow-ci 1,306 s); docutils came from
+apt, since the system Python refuses pip. The commit after 3a0c2ac changes
+only this line and the mutant figures of doc/verification.rst, which now
+give that run's draw.
 A detailed route of this design takes about 55 minutes and 32 GB at 8 threads (37 minutes
 at 12 threads, with the same result, in run P14); two do not fit side by side in 47 GB.
 
