@@ -46,7 +46,7 @@ derate, so timing, power and drop are estimates.
 | Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.5% routed in P11, with tree, repair and repeaters); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
 | Setup, every mode, SS | no violation | +10.7 ps | signoff slack | met (estimate) |
 | Hold, every mode, SS and FF | no violation | +18.8 ps at SS, +4.9 ps at FF (a scan input) | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 18 | **not met** after six attempts (P12 and P13: 7 of 10), pending |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 19 | **not met** after seven attempts (P12 and P13: 7 of 10; P15 did not finish its detailed route), pending |
 | SLVT share | at most 32% of cells | 6.3% | `make check-clock` | met |
 | Ingress and egress port flops about their mean | within 30 ps | 21.3 ps at SS, 20.6 ps at FF | `make check-clock` | met |
 | Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 20.7 ps at SS | signoff clocks | met |
@@ -92,7 +92,7 @@ The known weaknesses are listed below.
   routed database within 5 ps at two of the ten macros: the context macro
   (6.3 ps apart, routed above the estimate) and digest bank 1 (5.2 ps,
   routed below). The four hold stores now agree within 4.4 ps (P10: up to
-  11.3 ps). Six well-founded attempts missed the target: the kit's layer RC
+  11.3 ps). Seven well-founded attempts missed the target: the kit's layer RC
   (P9), the fast corner fitted to the clock nets (P10), clock and data nets
   each at their own fit, timed on P10's netlist (not taken into the flow),
   repeaters on the data nets into the macros (P11, the best), and a double
@@ -102,13 +102,20 @@ The known weaknesses are listed below.
   earlier than estimated (7.5 ps on average, against 3.6 ps in P11), and in
   P13 the context and two hold stores came out 5.2 ps apart. Between P11
   and P13 only 15 nets changed, and the other macros' differences moved by
-  up to 5.4 ps, so the scatter of a new route at each macro's worst input
-  is as large as the target (runs.rst, sections 16 and 17). The router adds
+  up to 5.4 ps at hold store 1 high and by 2.3 ps or less at the other
+  eight (runs.rst, sections 16, 17 and 19). The router adds
   no scatter of its own: P11's global route, routed again at 12 threads
-  (P14), gave P11's database exactly (section 18). P12 and P13 were not
-  taken further, and the flow is P11's. The item stands in `signoff/pending` under `check-macro-inputs`,
-  which fails on P11's logs with the two misses above. Hold at every macro
-  input closes in the flow's own repair.
+  (P14), gave P11's database exactly (section 18). Compared macro by
+  macro, most of each difference comes back with every route (P11 and P13
+  correlate by 0.77 at the nine macros whose nets were the same), in the
+  clocks of both the macro and its launch registers and in the data paths.
+  The seventh attempt, double spacing on every clock net (P15), did not
+  route: its detailed route used five times P11's CPU time, kept 44
+  spacing violations on M2 and was killed for memory after 2 h 40 min, so
+  it gave no figures (section 19). P12, P13 and P15 were not taken
+  further, and the flow is P11's. The item stands in `signoff/pending`
+  under `check-macro-inputs`, which fails on P11's logs with the two misses
+  above. Hold at every macro input closes in the flow's own repair.
 - The data paths into the hold stores still come out 3 to 7 ps slower
   routed than estimated on average, with a scatter of 4.2 to 7.2 ps per
   input at FF; the worst inputs agree, the average does not.
