@@ -190,19 +190,21 @@ resolutions are listed below.
                                                                   hold stores agree within 4.4 ps and
                                                                   hold closes in the flow's repair (+4.9
                                                                   ps at FF, no hold swap). Open after
-                                                                  seven attempts: the context macro
+                                                                  eight attempts: the context macro
                                                                   (+6.3 ps, address nets kept long for
                                                                   setup) and digest bank 1 (-5.2 ps, in
                                                                   the clocks). A double spacing rule on
                                                                   the context's nets (runs P12 and P13)
                                                                   left 7 of 10 macros within 5 ps. Most
                                                                   of each macro's difference comes back
-                                                                  with every route, in the clocks on
-                                                                  both sides and in the data paths, and
-                                                                  the same rule on every clock net (run
-                                                                  P15) did not route; runs.rst, sections
-                                                                  13 to 19, and ``make
-                                                                  check-macro-inputs``.
+                                                                  with every route, and the same rule on
+                                                                  every clock net (run P15) did not
+                                                                  route. With the clock nets above the
+                                                                  leaves on M6 and M7 (run P16) the
+                                                                  clocks agreed within about 1 ps per
+                                                                  stage, and the data paths' scatter
+                                                                  left 8 of 10; runs.rst, sections 13 to
+                                                                  20, and ``make check-macro-inputs``.
    C11  wire pieces lost   LVS found 10 wire pieces of the        The ECO stage reads the base run's     signoff lvs (run P7)
         from the GDS       database missing from the GDS, at      extraction and no longer runs
                            segments of a few nm that the router   OpenRCX in its own session; run P7's

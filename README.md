@@ -46,7 +46,7 @@ derate, so timing, power and drop are estimates.
 | Utilization | 54%, outline fixed at RTL freeze | 55.4% at global placement, 1.4 points above 54% (57.5% routed in P11, with tree, repair and repeaters); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 1.4 points over; outline as fixed |
 | Setup, every mode, SS | no violation | +10.7 ps | signoff slack | met (estimate) |
 | Hold, every mode, SS and FF | no violation | +18.8 ps at SS, +4.9 ps at FF (a scan input) | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 19 | **not met** after seven attempts (P12 and P13: 7 of 10; P15 did not finish its detailed route), pending |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 8 of 10 macros within 5 ps, the four hold stores within 4.4 ps; the context macro 6.3 ps apart, digest bank 1 5.2 ps (P10: hold store 0 high 11.3 ps, hold store 1 high 7.7 ps) | `make check-macro-inputs`, runs.rst sections 13 to 20 | **not met** after eight attempts (P12 and P13: 7 of 10; P15 did not finish its detailed route; P16: 8 of 10, hold store 0 low 8.9 ps apart), pending |
 | SLVT share | at most 32% of cells | 6.3% | `make check-clock` | met |
 | Ingress and egress port flops about their mean | within 30 ps | 21.3 ps at SS, 20.6 ps at FF | `make check-clock` | met |
 | Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 20.7 ps at SS | signoff clocks | met |
@@ -92,7 +92,7 @@ The known weaknesses are listed below.
   routed database within 5 ps at two of the ten macros: the context macro
   (6.3 ps apart, routed above the estimate) and digest bank 1 (5.2 ps,
   routed below). The four hold stores now agree within 4.4 ps (P10: up to
-  11.3 ps). Seven well-founded attempts missed the target: the kit's layer RC
+  11.3 ps). Eight well-founded attempts missed the target: the kit's layer RC
   (P9), the fast corner fitted to the clock nets (P10), clock and data nets
   each at their own fit, timed on P10's netlist (not taken into the flow),
   repeaters on the data nets into the macros (P11, the best), and a double
@@ -112,8 +112,13 @@ The known weaknesses are listed below.
   The seventh attempt, double spacing on every clock net (P15), did not
   route: its detailed route used five times P11's CPU time, kept 44
   spacing violations on M2 and was killed for memory after 2 h 40 min, so
-  it gave no figures (section 19). P12, P13 and P15 were not taken
-  further, and the flow is P11's. The item stands in `signoff/pending`
+  it gave no figures (section 19). The eighth (P16) routed every clock
+  net above the leaf level on M6 and M7, out of the macros' pin channels:
+  the branch segments then agreed with their estimate within 1.5 ps (P11:
+  up to 3.2 ps) and the macros' clock differences spread over 5.1 ps
+  instead of 9.5 ps, but the worst inputs' data paths still scatter, and
+  8 of 10 macros agreed, hold store 0 low 8.9 ps apart (section 20). P12,
+  P13, P15 and P16 were not taken further, and the flow is P11's. The item stands in `signoff/pending`
   under `check-macro-inputs`, which fails on P11's logs with the two misses
   above. Hold at every macro input closes in the flow's own repair.
 - The data paths into the hold stores still come out 3 to 7 ps slower
