@@ -164,11 +164,11 @@ needs the Debian package rumur.
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run`
-passed at commit 01f6546 in 20 minutes on a clean clone under `env -i` with
+passed at commit baef561 in 22 minutes on a clean clone under `env -i` with
 only the system PATH and an empty HOME, with the flow on cores 8 to 11 at 4
-threads and the test on cores 12 to 14 (flow-ci 1,142 s), and drew the three
+threads and the test on cores 12 to 14 (flow-ci 1,245 s), and drew the three
 surviving mutants that doc/verification.rst lists; docutils came from apt,
-since the system Python refuses pip. The commit after 01f6546 changes only
+since the system Python refuses pip. The commit after baef561 changes only
 this paragraph.
 A detailed route of this design takes about 55 minutes and 32 GB at 8 threads (37 minutes
 at 12 threads, with the same result, in run P14); two do not fit side by side in 47 GB.
