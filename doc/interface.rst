@@ -148,8 +148,8 @@ that lies fully below E and is one of the last 8N granules forwarded since the
 flow was opened, where N is the number of digest banks (CONFIG bits 3:0). The
 window is 32 granules at the default N = 4. The block keeps, per flow, a count
 of the granules forwarded, which starts at 0 when the flow is opened and stops
-at 8N. Every beat of a segment uses the count as it stood before the segment's
-first beat. Every other overlapping byte is counted as unchecked. On a mismatch
+at 8N. A power fault in mid-release can lower it (section 8.1). Every beat of a
+segment uses the count as it stood before the segment's first beat. Every other overlapping byte is counted as unchecked. On a mismatch
 the flow is dropped (its drop flag is set), counter 4 counts, and event 1 is
 sent. A compare never overtakes the insert of the data that it checks.
 
@@ -460,6 +460,7 @@ left whole, with H pieces held by other flows.
                            nothing of the other P - W pieces
    expected offset         the end of piece W, or the end of the segment that
                            started the release when W is 0
+   granule count (3.3)     at most 8N - r, with r given below
    counter 9               increases by the beats of the W pieces
    counter 0               increases by the forwarded beats
    counter 10              increases by P - W + H
@@ -468,6 +469,14 @@ left whole, with H pieces held by other flows.
    ``in_ready``            returns, and section 3.5 holds again for the
                            following traffic
    ======================= ===================================================
+
+Piece W + 1 may have passed some of its beats to the digests before the fault.
+Each of them that starts at lane 0 has taken the digest slot of the granule 8N
+below its own, and that granule is still in the window. The flow's granule
+count therefore becomes at most 8N - r, where r is the number of such beats.
+By the cycle of the fault, r is anything from 0 to the number of beats of piece
+W + 1 that start at lane 0 (at most 4). The granules that leave the window this
+way are counted as unchecked when they are sent again.
 
 Compare-only beats sent ahead of a piece that did not leave may or may not
 have been compared (counters 3 and 13), by the cycle of the fault.

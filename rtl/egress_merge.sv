@@ -38,7 +38,12 @@ module egress_merge (
   input  logic         credit_take_fwd,
   input  logic         credit_take_rel,
   input  logic [2:0]   credit_return_fwd,
+  input  logic         release_window,
+  input  logic         release_start,
   output logic         credit_ok,
+
+  // granules of a piece cut by a power fault whose digests were replaced
+  output logic [2:0]   cut_replaced,
 
   // digest tap
   output logic         tap_valid,
@@ -314,22 +319,47 @@ module egress_merge (
 
   assign count_released_beats = 8'(leave_release);
 
+  // The cut piece's beats in the buffer passed the tap, and each one that
+  // starts at lane 0 replaced the digest of the granule 8N below it. The
+  // classifier shortens the flow's window by that many granules.
+  always_ff @(posedge clk) begin
+    if (rst || release_start) cut_replaced <= 3'd0;
+    else if (cut_valid)       cut_replaced <= dropped - 3'(cut_offset[4:0] != 5'd0);
+  end
+
   // ====================================================================
   // Credits
   // ====================================================================
 
-  // credit_ok leaves room for one take in the cycle that it is seen. The
-  // beat leaving for the output flops follows out_ready straight from the
-  // pin, so both sums are formed without it and leave picks one at the end.
+  // A release take comes through the clamps, so it is counted three edges
+  // after its capture, and dropped once sw_clamp_sync is seen, like the
+  // other captures from the clamps (power_control.sv). While a release
+  // runs, credit_ok keeps room for the three takes that may be on their
+  // way without looking at them.
+  logic [2:0] take_stage;
+  logic       take_counted;
+
+  always_ff @(posedge clk) begin
+    if (rst) take_stage <= '0;
+    else     take_stage <= {take_stage[1:0], credit_take_rel};
+  end
+
+  assign take_counted = take_stage[2] && !sw_clamp_sync;
+
+  // credit_ok leaves room for one take in the cycle that it is seen, and
+  // for the takes not yet counted. The beat leaving for the output flops
+  // follows out_ready straight from the pin, so both sums are formed
+  // without it and leave picks one at the end.
   logic [4:0] credits;
   logic [4:0] returned;
+  logic [4:0] reserved;
   logic [4:0] credits_stay;
   logic [4:0] credits_leave;
   logic [4:0] available_stay;
   logic [4:0] available_leave;
 
-  // A release credit is in flight from its take until its beat passes S5,
-  // at most five cycles. While sw_clamp_sync is high no beat passes S5, and
+  // A counted release credit is in flight until its beat passes S5, at
+  // most two cycles. While sw_clamp_sync is high no beat passes S5, and
   // the credits in flight are returned in every cycle.
   logic [2:0] release_in_flight;
   logic       release_flush;
@@ -338,16 +368,17 @@ module egress_merge (
 
   always_ff @(posedge clk) begin
     if (rst) release_in_flight <= 3'd0;
-    else     release_in_flight <= (release_flush ? 3'd0 : release_in_flight) + 3'(credit_take_rel) - 3'(s5_release_pass);
+    else     release_in_flight <= (release_flush ? 3'd0 : release_in_flight) + 3'(take_counted) - 3'(s5_release_pass);
   end
 
   assign returned        = 5'(credit_return_fwd) + 5'(s4_valid && !s4_release && s4_compare)
                          + 5'(s5_release_pass && s5_compare) + 5'(dropped)
                          + 5'(release_flush ? release_in_flight : 3'd0);
-  assign available_stay  = credits + returned;
+  assign reserved        = release_window ? 5'd4 : 5'd2;
+  assign available_stay  = credits + returned - 5'(take_counted);
   assign available_leave = available_stay + 5'd1;
-  assign credits_stay    = available_stay - 5'(credit_take_fwd) - 5'(credit_take_rel);
-  assign credits_leave   = available_leave - 5'(credit_take_fwd) - 5'(credit_take_rel);
+  assign credits_stay    = available_stay - 5'(credit_take_fwd);
+  assign credits_leave   = available_leave - 5'(credit_take_fwd);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,7 +387,7 @@ module egress_merge (
     end
     else begin
       credits   <= leave ? credits_leave : credits_stay;
-      credit_ok <= leave ? available_leave >= 5'd2 : available_stay >= 5'd2;
+      credit_ok <= leave ? available_leave >= reserved : available_stay >= reserved;
     end
   end
 
@@ -364,10 +395,11 @@ module egress_merge (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(fwd_present && rel_stage_valid));
-      assert (!(credit_take_fwd && credit_take_rel));
+      assert (!(credit_take_fwd && (release_window || take_stage != 3'd0)));
       assert (credits <= 5'(CREDITS));
       assert (!(undo_pending && cut_valid));
-      assert (release_in_flight <= 3'd5);
+      assert (release_in_flight <= 3'd2);
+      assert (!(take_stage != 3'd0 && !release_window && !sw_clamp_sync));
     end
   end
 

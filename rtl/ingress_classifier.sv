@@ -82,6 +82,8 @@ module ingress_classifier #(
   input  logic [6:0]   release_new_head,
   input  logic [17:0]  release_new_head_offset,
   input  logic         release_progress,
+  output logic         release_window,
+  input  logic [2:0]   cut_replaced,
 
   // power control
   input  logic         sw_hold_stop,
@@ -1101,7 +1103,7 @@ module ingress_classifier #(
           end
 
           COMMAND_FREE: begin
-            if (release_done || sw_clamp_sync) state <= COMMAND_WRITE;
+            if (done_confirmed || sw_clamp_sync) state <= COMMAND_WRITE;
           end
 
           COMMAND_WRITE: begin
@@ -1161,12 +1163,28 @@ module ingress_classifier #(
   end
 
   assign release_start    = start_pulse;
+  assign release_window   = state == RELEASE_WAIT;
   assign release_free     = start_free;
   assign release_flow     = request_flow;
   assign release_expected = request_expected;
   assign release_head     = request_head;
   assign release_tail     = request_tail;
   assign release_drop     = drop_vector[request_flow];
+
+  // A fault that ends a release may cut a piece whose first beats replaced
+  // the digests of granules still in the window. The fill count then drops
+  // so that those granules leave the window.
+  logic  release_cut;
+  fill_t cut_limit;
+  fill_t applied_fill;
+
+  always_ff @(posedge clk) begin
+    if (rst || state == RELEASE_DRAIN)                release_cut <= 1'b0;
+    else if (state == RELEASE_WAIT && sw_clamp_sync)  release_cut <= 1'b1;
+  end
+
+  assign cut_limit    = FILL_BITS'(WINDOW) - FILL_BITS'(cut_replaced);
+  assign applied_fill = release_cut && result_fill > cut_limit ? cut_limit : result_fill;
 
   always_ff @(posedge clk) begin
     if (state == RELEASE_DRAIN) begin
@@ -1264,7 +1282,7 @@ module ingress_classifier #(
     fill_write_value = fill_after;
     if (release_apply) begin
       fill_write_flow  = request_flow;
-      fill_write_value = result_fill;
+      fill_write_value = applied_fill;
     end
     else if (command_apply) begin
       fill_write_flow  = command_flow_q;

@@ -212,6 +212,8 @@ module normalizer #(
   logic [15:0]  rel_length;
   logic         rel_last;
   logic         pieces_freed;
+  logic         release_window;
+  logic [2:0]   cut_replaced;
   logic         sw_bist_done;
   logic [4:0]   sw_bist_fail;
 
@@ -282,6 +284,8 @@ module normalizer #(
     .release_new_head        (release_new_head),
     .release_new_head_offset (release_new_head_offset),
     .release_progress        (rel_valid && rel_last && !rel_compare),
+    .release_window          (release_window),
+    .cut_replaced            (cut_replaced),
     .sw_hold_stop            (sw_hold_stop),
     .sw_clamp_sync           (sw_clamp_sync),
     .sw_list_clear           (sw_list_clear),
@@ -348,7 +352,10 @@ module normalizer #(
     .credit_take_fwd          (credit_take_fwd),
     .credit_take_rel          (credit_take_rel),
     .credit_return_fwd        (credit_return_fwd),
+    .release_window           (release_window),
+    .release_start            (release_start),
     .credit_ok                (credit_ok),
+    .cut_replaced             (cut_replaced),
     .tap_valid                (tap_valid),
     .tap_flow                 (tap_flow),
     .tap_granule              (tap_granule),
