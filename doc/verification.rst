@@ -129,8 +129,10 @@ simulated time.
    ``+test=faults``        short power faults at 40 points of a release, a
                            fault while an early segment is written, the
                            sleep handshake under back-to-back early
-                           segments, and ``rst_n`` falling at nine points of
-                           a cycle in traffic (section 3.3)
+                           segments, faults at 17 points of a release from a
+                           full compare window with the resend after each,
+                           and ``rst_n`` falling at nine points of a cycle in
+                           traffic (section 3.3)
    ``+test=bist``          register map, counter clear, memory BIST on all
                            ten macros, traffic after the sweep
    ``+test=contention``    one- and two-beat segments of 64 flows at one a
@@ -304,7 +306,7 @@ at 2 and 8 banks and the BIST result with a stuck bit in bank 4 and bank 7 at
 8 banks and in bank 1 at 4 banks. The bench takes the bank count from
 ``+digest_banks`` and checks it in CONFIG. The stuck bit is a feature of the
 256x128 macro model, which is fault free without ``+sram_stuck``.
-=======
+
 3.3 Power faults and reset edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -378,6 +380,8 @@ accepts each of them and checks nothing more. These cases are listed below.
                                            not lost, or not sent and counted
                                            as lost, with E at the end of the
                                            last piece sent
+   lowest 4 granules of the window after   each compared or counted as
+   a fault in mid-release                  unchecked
    events kept by a full queue             4, or 5 with the output register
    access caught by ``presetn``            completes with pslverr by the 4th
                                            pclk edge after ``presetn`` rises

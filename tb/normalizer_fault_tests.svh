@@ -136,6 +136,7 @@
       power_events_logged  = 0;
       unscored[flow]       = 0;
       model.expected[flow] = resume;
+      if (whole < 8) model.cut_piece(flow, starts[whole], starts[whole] + lengths[whole]);
 
       // a release and full-rate data through the same egress
       send(flow, resume + 96, 200);
@@ -343,6 +344,169 @@
   endtask
 
   // ==========================================================================
+  // Power fault in a release out of a full window
+  // ==========================================================================
+
+  // In-order sized segments of a flow over [from, to)
+  task automatic send_range(int flow, bit [31:0] from, bit [31:0] to);
+    bit [31:0] at;
+    at = from;
+    while (precedes(at, to)) begin
+      int length;
+      length = cap_length(at, int'(to - at));
+      send(flow, at, length);
+      at += length;
+    end
+  endtask
+
+  // Each case opens a flow at 0 and forwards 8,832 bytes, which fills the
+  // window at any bank count. 512 bytes at 0x22C0 are held as four pieces,
+  // and the gap fill at 0x2280 starts their release. sw_pwr_good falls after
+  // edge n + 8 to n + 24, n being the edge of the fill's first beat, so that
+  // the first and the second piece are each cut after 0 to 4 of their beats.
+  // Another flow holds one piece, which the fault also loses.
+  task automatic window_cut_faults();
+    bit [31:0] piece_starts [$]  = '{'h22C0, 'h2340, 'h23C0, 'h2440};
+    int        piece_lengths [$] = '{128, 128, 128, 128};
+    bit [31:0] fill_offset;
+    bit [31:0] held_end;
+    int        window_bytes;
+    int        other;
+    bit        through_seen [17];
+    fill_offset  = 'h2280;
+    held_end     = 'h24C0;
+    window_bytes = 32 * model.window;
+    other        = 99;
+    foreach (through_seen[i]) through_seen[i] = 0;
+    section = "window cuts";
+    set_traffic_default();
+    reopen_flows(1, 0);
+
+    for (int delay = 8; delay <= 24; delay++) begin
+      int        flow;
+      int        whole;
+      int        lost;
+      int        held_elsewhere;
+      int        open_limit;
+      int        cut;
+      longint    count;
+      longint    compared;
+      longint    unchecked;
+      longint    compared_before;
+      bit [31:0] resume;
+      bit [31:0] offsets [$];
+      int        sizes [$];
+      flow    = 92 + delay;
+      section = $sformatf("window cut at n + %0d", delay);
+
+      // full window, a piece of another flow held
+      restart_flow(flow, 0);
+      send_range(flow, 0, fill_offset);
+      send(other, model.expected[other] + 512, 100);
+      wait_quiet();
+
+      // four pieces held behind a gap of 64 bytes
+      begin_watched(flow);
+      power_events_logged = 1;
+      send(flow, piece_starts[0], 512);
+      wait_sent();
+      wait_cycles(20);
+
+      // gap fill at edges n and n + 1, fault after edge n + delay
+      held_elsewhere = model.pieces_held();
+      count = segments_sent;
+      send(flow, fill_offset, 64);
+      wait_accepted(count + 1);
+      @(posedge clk);
+      if (drive_active) fail("the gap fill's second beat was not taken at edge n + 1");
+      repeat (delay - 1) @(posedge clk);
+      #(period_ns / 4.0);
+      ack_expect      = 2;
+      sw_pwr_good     = 0;
+      model.domain_on = 0;
+      for (int f = 0; f < FLOWS; f++) model.held[f].delete();
+      model.free_blocks = BLOCKS;
+      wait_cycles(200);
+      power_back();
+      wait_unscored_idle(40);
+
+      // gap fill and whole pieces only, E after the last of them
+      whole   = whole_pieces(piece_starts, piece_lengths);
+      resume  = piece_starts[0] + 128 * whole;
+      offsets = '{fill_offset};
+      sizes   = '{64};
+      for (int i = 0; i < whole; i++) begin
+        offsets.push_back(piece_starts[i]);
+        sizes.push_back(piece_lengths[i]);
+      end
+      expect_seen_segments(offsets, sizes, section);
+      fault_event(lost, section);
+      if (lost != 4 - whole + held_elsewhere)
+        fail($sformatf("event 7 reports %0d pieces lost, expected %0d", lost, 4 - whole + held_elsewhere));
+      expect_no_more_events(section);
+      model.bump(CNT_FORWARDED_SEGS, 1);
+      model.bump3(CNT_FORWARDED_BEATS, 2, 2 + 4 * whole, 2);
+      model.bump(CNT_HELD, 1);
+      model.bump(CNT_RELEASED_BEATS, 4 * whole);
+      model.bump(CNT_PIECES_LOST, 4 - whole + held_elsewhere);
+      model.bump(CNT_POWER_FAULTS, 1);
+      check_counters(section);
+
+      // The model takes the flow at E. Every beat of the cut piece starts at
+      // lane 0, so up to four of the lowest window granules may be unchecked.
+      power_events_logged  = 0;
+      unscored[flow]       = 0;
+      model.expected[flow] = resume;
+      open_limit           = 0;
+      if (whole < 4) begin
+        model.cut_piece(flow, piece_starts[whole], piece_starts[whole] + piece_lengths[whole]);
+        open_limit = 4;
+      end
+      clear_counters();
+
+      // resend from 8N granules below E to the end of the held data
+      send_range(flow, resume - window_bytes, held_end);
+      wait_quiet();
+      read_counter(CNT_COMPARED, compared);
+      read_counter(CNT_UNCHECKED_BYTES, unchecked);
+      expect_counter(CNT_MISMATCHES, 0, section);
+      reg_expect(A_DROP + 12'(4 * (flow / 32)), 0, 32'(1) << (flow % 32), "DROP after the resend");
+      cut = model.window - int'(compared);
+      if (unchecked != 32 * cut || cut < 0 || cut > open_limit)
+        fail($sformatf("the resend compares %0d granules with %0d bytes unchecked, expected %0d to %0d of %0d compared and the rest unchecked",
+                       compared, unchecked, model.window - open_limit, model.window, model.window));
+      else
+        through_seen[4 * whole + cut] = 1;
+      note($sformatf("%0d of 4 pieces whole, E 0x%08h, %0d window granules unchecked in the resend",
+                     whole, resume, cut));
+
+      // the window again, with the granules of the pieces that were lost
+      read_counter(CNT_COMPARED, compared_before);
+      send_range(flow, held_end - window_bytes, held_end);
+      wait_quiet();
+      read_counter(CNT_COMPARED, compared);
+      if (compared - compared_before != model.window)
+        fail($sformatf("%0d granules of the window compared, expected %0d", compared - compared_before,
+                       model.window));
+      expect_counter(CNT_MISMATCHES, 0, section);
+
+      // later in-order data within the latency bound
+      latency_check = 1;
+      send_range(flow, held_end, held_end + 2944);
+      wait_quiet();
+      latency_check = 0;
+      if (latency_queue.size() != 0) fail($sformatf("%0d in-order beats never left", latency_queue.size()));
+      latency_queue.delete();
+      check_counters($sformatf("%s, after", section));
+    end
+
+    // released beats through the digests at the fault, 4W + r
+    section = "window cuts";
+    for (int beats = 0; beats < 8; beats++)
+      if (!through_seen[beats]) fail($sformatf("no fault fell after %0d released beats", beats));
+  endtask
+
+  // ==========================================================================
   // rst_n between two clock edges in traffic
   // ==========================================================================
 
@@ -410,5 +574,6 @@
     short_faults();
     fault_in_hold();
     sleep_under_early_stream();
+    window_cut_faults();
     reset_edges();
   endtask

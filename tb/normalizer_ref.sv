@@ -138,6 +138,9 @@ package normalizer_ref_pkg;
     // Three readings per counter where the specification allows more than one
     longint    count    [READINGS][COUNTERS];
 
+    // Room above every reading for outcomes that a power fault leaves open
+    longint    spare    [COUNTERS];
+
     egress_t   egress   [FLOWS][$];
 
     // One queue for all sources; an array of three queues loses entries in Verilator 5.046
@@ -148,6 +151,10 @@ package normalizer_ref_pkg;
 
     // Compare window in granules, 8 per digest bank
     int        window = WINDOW;
+
+    // Lowest window granules that a fault in mid-release may have taken out
+    bit [31:0] loose_base  [FLOWS];
+    int        loose_count [FLOWS];
 
     function new();
       reset();
@@ -162,6 +169,7 @@ package normalizer_ref_pkg;
         dropped[f]  = 0;
         held[f].delete();
         egress[f].delete();
+        loose_count[f] = 0;
       end
       events.delete();
       free_blocks = BLOCKS;
@@ -175,10 +183,12 @@ package normalizer_ref_pkg;
       for (int r = 0; r < READINGS; r++)
         for (int i = 0; i < COUNTERS; i++)
           count[r][i] = 0;
+      for (int i = 0; i < COUNTERS; i++) spare[i] = 0;
     endfunction
 
     function void clear_counter(int index);
       for (int r = 0; r < READINGS; r++) count[r][index] = 0;
+      spare[index] = 0;
     endfunction
 
     function void bump(int index, longint value);
@@ -192,15 +202,22 @@ package normalizer_ref_pkg;
     endfunction
 
     function bit counter_matches(int index, bit [31:0] value);
-      for (int r = 0; r < READINGS; r++)
-        if (count[r][index][31:0] == value) return 1;
+      for (int r = 0; r < READINGS; r++) begin
+        bit [31:0] above;
+        above = value - count[r][index][31:0];
+        if (longint'(above) <= spare[index]) return 1;
+      end
       return 0;
     endfunction
 
     function string counter_text(int index);
+      string text;
       if (count[0][index] == count[1][index] && count[0][index] == count[2][index])
-        return $sformatf("%0d", count[0][index]);
-      return $sformatf("%0d|%0d|%0d", count[0][index], count[1][index], count[2][index]);
+        text = $sformatf("%0d", count[0][index]);
+      else
+        text = $sformatf("%0d|%0d|%0d", count[0][index], count[1][index], count[2][index]);
+      if (spare[index] > 0) text = $sformatf("%s (up to %0d more)", text, spare[index]);
+      return text;
     endfunction
 
     // Re-open a flow, as after reset or by FLOW_CMD
@@ -210,6 +227,7 @@ package normalizer_ref_pkg;
       dropped[flow]  = 0;
       free_blocks   += held[flow].size();
       held[flow].delete();
+      loose_count[flow] = 0;
     endfunction
 
     function int pieces_held();
@@ -325,6 +343,30 @@ package normalizer_ref_pkg;
       return 0;
     endfunction
 
+    // A piece cut by a power fault may have put the digests of its beats that
+    // start at lane 0 into the slots of the granules 8N below them. Those
+    // granules stay open until forwarding moves them out of the window.
+    function void cut_piece(int flow, bit [31:0] start, bit [31:0] finish);
+      bit [31:0] from;
+      bit [31:0] base;
+      loose_count[flow] = 0;
+      from = precedes(start, expected[flow]) ? expected[flow] : start;
+      base = granule_base(from) + (from[4:0] != 0 ? 32 : 0);
+      for (int k = 0; k < BLOCK_BEATS && precedes(base, finish); k++) begin
+        bit [31:0] granule;
+        granule = ((base >> 5) - window) & 32'h07FF_FFFF;
+        if (in_window(flow, granule)) begin
+          if (loose_count[flow] == 0) loose_base[flow] = granule;
+          loose_count[flow]++;
+        end
+        base += 32;
+      end
+    endfunction
+
+    function bit loose(int flow, bit [31:0] granule);
+      return loose_count[flow] > 0 && ((granule - loose_base[flow]) & 32'h07FF_FFFF) < loose_count[flow];
+    endfunction
+
     // ------------------------------------------------------------------ beats below E
 
     // Per beat of [start, finish): compare the whole granules in the window, count the rest
@@ -349,7 +391,11 @@ package normalizer_ref_pkg;
         else below = int'(e - low);
         if (!from_release)
           bump3(CNT_OVERLAP_BEATS, 1, below > 0, below == int'(high - low));
-        if (below == 32 && in_window(flow, base >> 5)) begin
+        if (below == 32 && in_window(flow, base >> 5) && loose(flow, base >> 5)) begin
+          spare[CNT_COMPARED]++;
+          if (from_release) spare[CNT_COMPARE_ONLY]++;
+          spare[CNT_UNCHECKED_BYTES] += 32;
+        end else if (below == 32 && in_window(flow, base >> 5)) begin
           bump(CNT_COMPARED, 1);
           if (from_release) bump(CNT_COMPARE_ONLY, 1);
           if (corrupt && !precedes(bad_offset, base) && precedes(bad_offset, base + 32)) begin

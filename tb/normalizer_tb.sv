@@ -452,7 +452,7 @@ module normalizer_tb;
         ceiling = (e >> 5) + (e[4:0] != 0 ? 1 : 0);
         for (int distance = 1; distance <= model.window; distance++) begin
           granule = (ceiling - distance) & 32'h07FF_FFFF;
-          if (model.in_window(flow, granule)) candidates.push_back(granule);
+          if (model.in_window(flow, granule) && !model.loose(flow, granule)) candidates.push_back(granule);
         end
         if (candidates.size() == 0 || model.dropped[flow]) return 0;
         granule = candidates[range(0, candidates.size() - 1)];

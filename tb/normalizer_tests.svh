@@ -1577,6 +1577,7 @@
       power_events_logged  = 0;
       unscored[flow]       = 0;
       model.expected[flow] = resume;
+      if (whole < 5) model.cut_piece(flow, starts[whole], starts[whole] + lengths[whole]);
       clear_counters();
 
       // below the open offset, then the resend in one segment or as first sent
