@@ -289,7 +289,46 @@ and pass on release 1.3, and the scan flush check fails on the flow of release
         of digest banks 4 to 7 are lost.     banks 4 to 7.
    ==== ==================================== ========================================= =====================
 
-4 Coverage
+4 Faults at a power fault of release 1.3
+----------------------------------------
+
+Simulation of release 1.3 at its ports and of the captures from the clamps
+found the faults below. Both come from a power fault during a release, and
+each loses data or stops the block. Release 1.4 fixes each at its cause. The
+fix of D15 also covers every other output of the switched domain. Flow-command
+frees acted on the raw release result in the same way (D16). The BIST result is
+still taken at its capture edge, because its two flops count nothing, and any
+capture order leaves the state of a fault one edge earlier or later. The other
+outputs already waited three edges. The fault run and ``make check-banks``
+fail on release 1.3 and pass on release 1.4 for D14, and the tear scenarios of
+the power-cycle simulation do so for D15 and D16.
+
+.. table:: Faults at a power fault
+
+   ==== ==================================== ========================================= =====================
+   ID   Failing case                         Fix                                       Covered by
+   ==== ==================================== ========================================= =====================
+   D14  A fault in mid-release, then the     The merge counts the cut piece's beats    ``+test=faults``,
+        sender's resend of the window: event that passed the digest tap starting at    ``make check-banks``
+        1, and the flow is dropped. The cut  lane 0, and the classifier lowers the
+        piece's beats had replaced the       flow's fill count by that many, so the
+        digests of granules 8N below them,   granules whose digests were replaced
+        which stayed in the window.          leave the window (Interface, 8.1).
+   D15  ``sw_pwr_good`` falls just before    The take passes three stages and is       ``make
+        the edge that captures a release     counted only while the synchronized       check-power-cycle``
+        credit take. The credit count and    clamp is low. ``credit_ok`` keeps room    (tear, release)
+        the count of credits in flight take  for three uncounted takes during a
+        it at different edges, so a credit   release.
+        comes back twice (9 credits) or
+        never (``in_ready`` stays low).
+   D16  The same fall during a flow          The free waits for the confirmed release  ``make
+        command's free, at the edge that     result, three edges after its capture.    check-power-cycle``
+        captures the release result: the                                               (tear, flow command)
+        sequencer's state flops can take
+        the strobe at different edges.
+   ==== ==================================== ========================================= =====================
+
+5 Coverage
 ----------
 
 The names with ``+test`` are runs of the testbench, which are described in the

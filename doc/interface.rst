@@ -181,12 +181,38 @@ segment of its own, with ``out_last`` on its last beat.
 ~~~~~~~~~~~~~~~~~~~~
 
 A beat of an in order segment that is transferred on ingress at edge n is on
-``out_*`` after edge n + 6 at the latest, when egress is ready, nothing is being
-released and no earlier beat waits in the 8-beat skid buffer, which takes the
-beats that arrive after ``in_ready`` falls. Each beat waiting ahead of it adds
-one clock. In-order and overlapping segments of two beats or more are
-accepted at one beat per clock. One-beat segments of different flows and
-releases lower ``in_ready`` for some cycles.
+``out_*`` after edge n + 6 at the latest when egress is ready, no release or flow
+command is in progress, no hold of its flow is unanswered and no beat waits
+ahead of it in the 8-beat skid buffer. The skid buffer takes the beats that
+arrive after ``in_ready`` falls, and beats can also wait in it while
+``in_ready`` stays high. The cases below add to that bound.
+
+.. table:: Additions to the in-order latency
+
+   ======================================== =====================================================
+   Case                                     Addition
+   ======================================== =====================================================
+   beat waiting ahead in the skid buffer    one clock for each beat
+   one-beat segment of another flow ahead   two clocks for each segment
+   unanswered hold of the beat's flow       the segment's first beat waits for the hold's answer
+                                            and is on ``out_*`` after edge h + 15 at the latest,
+                                            where h is the edge at which the hold's last beat
+                                            was transferred and that beat did not wait itself.
+                                            The beats behind it wait too, and early segments of
+                                            one flow back to back each wait for the answer to
+                                            the one before.
+   flow command                             beats transferred before ``in_ready`` falls for the
+                                            command wait until the command is done
+   release                                  beats wait in the skid buffer until the release has
+                                            written the flow's context, and released beats leave
+                                            first (section 4)
+   digest bank collision at                 clocks until the input pauses
+   ``DIGEST_BANKS`` = 2
+   ======================================== =====================================================
+
+In-order and overlapping segments of two beats or more are accepted at one beat
+per clock. One-beat segments of different flows and releases lower
+``in_ready`` for some cycles.
 
 4 Ordering rules
 ----------------

@@ -361,7 +361,8 @@ dropped and counted when neither applies, when too few blocks are free, when it
 ends more than 65,536 bytes after E, or when the switched domain is off. The
 event codes are those of the Interface document, section 3.4. The hold manager
 returns the new head, tail and head offset to the classifier, and a later
-segment of the same flow waits for that answer while other flows go on.
+segment of the same flow waits for that answer, and the beats behind it wait
+too (Models, D8).
 
 Every held piece starts after E and ends at most 65,536 bytes after it, and so
 does a segment that reaches the hold manager. The tail's end and the segment's
@@ -480,8 +481,10 @@ disagree. A fall just before edge k can tear the captures at edge k, and the
 synchronized clamp is seen after edge k + 1 or k + 2, so the core acts on a
 capture from the clamped outputs three edges after it at the earliest, and only
 while the synchronized clamp is low. Released beats take one more register
-stage in the egress merge for this, hold answers two stages, and release
-results and freed pieces are held aside for three edges. A fall of any length
+stage in the egress merge for this, hold answers two stages, release credit
+takes three stages, and release results and freed pieces are held aside for
+three edges. A flow command's free waits for the same confirmed release
+result as a release. A fall of any length
 of at least 2 cycles, even one that ends before the sequencer has seen it, is
 then handled as a longer one. Holds still unanswered when the clamp is seen are
 dropped one a cycle, each with event 5, and a piece counts as held only when
@@ -491,18 +494,24 @@ A fault in mid-release cuts the piece whose beats are on the release path. The
 egress buffer lets a released piece out only once its last beat is in, so the
 cut piece never leaves and no egress segment is cut. The flow's expected
 offset becomes the end of the last piece that left whole, and the sender's
-resend of bytes below it is classified as overlapping and compared. Two
-things are restored so that the resend finds the state it expects:
+resend of bytes below it is classified as overlapping and compared. Three
+things are set so that the resend finds the state it expects:
 
 - A piece that starts inside a granule adds its bytes to that granule's
   digest by XOR. The cut piece's first beat is sent to the digest tap once
-  more, which cancels its share, so the resent bytes add their own. The
-  piece's later beats start at lane 0 and replace their digests, so a resend
-  writes them again.
-- A release beat takes its egress credit up to five cycles before it passes
-  the last merge stage, and beats in that stretch may never arrive. The merge
-  counts the credits in flight from take to that stage and returns them while
-  the synchronized clamp is high.
+  more, which cancels its share, so the resent bytes add their own.
+- Every beat of the cut piece that passed the tap and starts at lane 0 took
+  the digest slot of the granule 8N below its own, which is still in the
+  window. The egress merge counts these beats (at most 4) from the cut piece's
+  entries in the egress buffer, and the classifier lowers the flow's fill
+  count to at most 8N minus that number when it applies the release, so those
+  granules leave the window (Interface, section 8.1).
+- A release beat takes its egress credit two cycles before it reaches the
+  clamps, and the take is itself a capture from the clamps. The merge counts
+  a take three edges after it, only while the synchronized clamp is low, and
+  while a release runs ``credit_ok`` keeps room for three takes not yet
+  counted. Counted credits whose beats have not passed S5 (at most two) are
+  returned while the synchronized clamp is high.
 
 8 Clocks
 --------

@@ -153,8 +153,9 @@ BANKS_FLAGS  = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module normalizer_tb \
 	--output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
 
-# Runs as: bank count, section, stuck digest bank
-BANKS_RUNS = 2,window 8,window 8,bist_fail,4 8,bist_fail,7 4,bist_fail,1
+# Runs as: bank count, run, section, stuck digest bank
+BANKS_RUNS = 2,edges,window 8,edges,window 8,edges,bist_fail,4 8,edges,bist_fail,7 4,edges,bist_fail,1 \
+	2,faults,window_cut 8,faults,window_cut
 
 $(BANKS_WORK)/n%/bench: $(BANKS_RTL) $(BANKS_MODELS) $(wildcard $(CHECK_ROOT)/tb/normalizer*)
 	@mkdir -p $(@D)
@@ -170,8 +171,8 @@ $(BANKS_WORK)/n%/bench: $(BANKS_RTL) $(BANKS_MODELS) $(wildcard $(CHECK_ROOT)/tb
 check-banks: $(BANKS_WORK)/n2/bench $(BANKS_WORK)/n4/bench $(BANKS_WORK)/n8/bench
 	@cd $(CHECK_ROOT); status=0; \
 	for run in $(BANKS_RUNS); do \
-		IFS=, read banks part stuck <<< "$$run"; \
-		args="+test=edges +edge=$$part +digest_banks=$$banks"; \
+		IFS=, read banks test part stuck <<< "$$run"; \
+		args="+test=$$test +$${test%s}=$$part +digest_banks=$$banks"; \
 		[ -z "$$stuck" ] || args="$$args +digest_stuck=$$stuck +sram_stuck=u_digest.g_bank[$$stuck]."; \
 		log=$(BANKS_WORK)/n$$banks/$$part$$stuck.log; \
 		taskset -c $(CHECK_FIRST) $(BANKS_WORK)/n$$banks/bench $$args +period_ns=0.943 > $$log 2>&1; \

@@ -109,7 +109,7 @@ reason = "the power-good input comes from the off-chip switch"
 [[crossing]]
 scheme = "other"
 from   = ["sw_pwr_good"]
-reason = "an unrequested fall of power-good forces every clamped output of the switched domain to 0 at once, so a capture of those outputs can be torn at any of the three clk edges before the two-flop synchronized copy is seen. The core acts on such a capture only three edges after it, and only while the synchronized clamp is low. Released beats take one more register stage and are dropped at the merge's S5, hold answers pass two stages before they are applied, and release results and freed pieces wait three cycles behind their strobes."
+reason = "an unrequested fall of power-good forces every clamped output of the switched domain to 0 at once, so a capture of those outputs can be torn at any of the three clk edges before the two-flop synchronized copy is seen. The core acts on such a capture only three edges after it, and only while the synchronized clamp is low. Released beats take one more register stage and are dropped at the merge's S5, release credit takes pass three stages before the merge counts them, hold answers pass two stages before they are applied, and release results, including the one that ends a flow command's free, and freed pieces wait three cycles behind their strobes."
 
 [[crossing]]
 scheme = "synchroniser"

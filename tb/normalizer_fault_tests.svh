@@ -570,10 +570,17 @@
   // faults: the run
   // ==========================================================================
 
+  // One part by +fault=NAME, else all
+  function automatic bit fault_wanted(string name);
+    string only;
+    if (!$value$plusargs("fault=%s", only)) return 1;
+    return only == name;
+  endfunction
+
   task automatic test_faults();
-    short_faults();
-    fault_in_hold();
-    sleep_under_early_stream();
-    window_cut_faults();
-    reset_edges();
+    if (fault_wanted("short"))      short_faults();
+    if (fault_wanted("hold"))       fault_in_hold();
+    if (fault_wanted("sleep"))      sleep_under_early_stream();
+    if (fault_wanted("window_cut")) window_cut_faults();
+    if (fault_wanted("rst_n"))      reset_edges();
   endtask
