@@ -122,6 +122,16 @@ synthesized netlist.
    1143  rail off, ``sw_sleep_req`` low    power fault: flow 10's piece is lost (counter 10,
                                            counter 12, event 7), one early segment dropped
    1368  domain on                         flow 10 forwards, flow 11 holds and is released
+   1655  fault at a credit take            flow 12's release of eight pieces is cut at the
+                                           10th credit take (clamp 358), early synchronizer
+   1993  fault at a credit take            flow 14's release is cut at the 17th credit take,
+                                           late synchronizer
+   2395  fault at release done             the flow command on flow 13 frees three pieces,
+                                           the rail falls at its release-done strobe (clamp
+                                           423), early synchronizer
+   2841  fault at release done             as at 2395 on flow 15, late synchronizer
+   3143  ``out_ready`` toggles             800 cycles in runs of up to 24 cycles low, flow 6
+                                           releases four pieces
    ===== ================================= ===================================================
 
 When the rail falls, the output of every cell of ``u_switched`` and every clamp
@@ -149,16 +159,58 @@ forces (``+rail_kept``), as if the domain had kept its state, and
 ``scripts/trace_compare.py`` requires both traces to be equal bit for bit. Any
 difference, X or not, came from the domain past the clamps.
 
-The failing input ``+broken_clamp`` forces the output of clamp 530
+The failing input ``+broken_clamp`` forces the output of clamp 497
 (``answer_valid``) to X while the rail is off. It must fail both the run and
 the trace comparison.
+
+A fall of ``sw_pwr_good`` that closes open clamps tears the captures of the
+clamped outputs at the next rising edge of ``clk`` (edge k). The testbench
+models this by forcing to X, from the fall until just after edge k, the output
+of every clamp whose data input is 1 at the fall, and then releasing it, so
+that the closed clamp drives 0. An X stands for a value that each flop may take
+as 0 or as 1 on its own, so the core must mask it before it reaches a control
+output or a register that it acts on (Specification, section 7.4). For the
+late synchronizer, the output of the first flop of the power-good
+synchronizer is also held at its old value through edge k + 1, so the
+synchronized clamp is seen only after edge k + 2. The run checks that the
+synchronized power-good falls after edge k + 1, or after edge k + 2 with the
+late synchronizer. A requested power-down closes the clamps before the rail
+falls and tears nothing. Both runs of the trace comparison tear alike, because
+the tear comes from the clamp enable and not from the rail, so a trace
+difference still means that the unpowered domain reached the core.
+
+Four faults are placed on a clamp's data input, as listed in the phases. After
+each, the rail returns as in the first fault, and the run checks the
+following:
+
+- each released piece leaves whole or not at all, no piece follows one that
+  did not leave, and no piece leaves whose beats were not all taken before the
+  fault,
+- event 7 counts the pieces that did not leave, or at most the three pieces of
+  the command's flow, whose last freed pieces may still count as held,
+- ``in_ready`` returns within 100 cycles,
+- the flow's resend from its first held byte forwards only the bytes from the
+  expected offset of the Interface document (section 8.1), and the command's
+  flow opens at FLOW_OFFSET with STATUS bit 5 clear,
+- each flow then holds and releases one more piece,
+- counter 2 counts the beats of the resends, counters 4 and 13 read 0, and the
+  granules of counter 3 (32 bytes each) and the bytes of counter 5 add up to
+  the resent bytes below the expected offsets.
+
+A beat that waits on egress must stay unchanged until it is taken, in every
+cycle of the run. The last phase loads egress with back-pressure after the
+faults. A credit returned twice would then let a ninth beat into the egress
+buffer and corrupt egress, and a credit never returned would leave segments
+that never leave.
 
 The domain's outputs turn unknown in the same instant as ``sw_pwr_good``
 falls, so a rail that decays before its power-good falls is not modelled. The
 check does not cover the rail's ramp or any analog effect, BIST or a flow
-command during a power cycle, overlapping or corrupted traffic during a cycle,
-or more than one random sequence. The domain is found by instance name, so a
-cell that the flow placed on VDD_SW under another name is not forced.
+command during a power cycle other than the faults above, a torn capture of
+the raw ``sw_pwr_good`` itself, a fall at another point of the clock cycle,
+overlapping or corrupted traffic during a cycle, or more than one random
+sequence. The domain is found by instance name, so a cell that the flow placed
+on VDD_SW under another name is not forced.
 
 5 Four-state reset
 ------------------

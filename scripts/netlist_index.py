@@ -564,9 +564,34 @@ def write_power(design, report_path, include_path):
             include.write(f"  release {name};\n")
         include.write("endtask\n\n")
 
+        # Torn capture at a fault
+        include.write("task automatic read_clamp_inputs(output logic [CLAMPS-1:0] state);\n")
+        for index, cell in clamps:
+            include.write(f"  state[{index}] = {reference(cell, cell['raw'])};\n")
+        include.write("endtask\n\n")
+        include.write("task automatic tear_clamps(input logic [CLAMPS-1:0] torn);\n")
+        for index, cell in clamps:
+            include.write(f"  if (torn[{index}]) force {reference(cell, 'Y')} = 1'bx;\n")
+        include.write("endtask\n\n")
+        include.write("task automatic mend_clamps(input logic [CLAMPS-1:0] torn);\n")
+        for index, cell in clamps:
+            include.write(f"  if (torn[{index}]) release {reference(cell, 'Y')};\n")
+        include.write("endtask\n\n")
+
         include.write(f"`define CLAMP_ENABLE_N {reference(clamps[0][1], clamps[0][1]['enable'])}\n")
         include.write(f"`define BROKEN_CLAMP {reference(clamps[-1][1], 'Y')}\n")
+        include.write(f"`define PWR_GOOD_FIRST {reference(power_good_flop(design, 'u_first'), 'QN')}\n")
+        include.write(f"`define PWR_GOOD_SYNC {reference(power_good_flop(design, 'u_second'), 'QN')}\n")
     return crossing
+
+
+# Flops of the power-good synchronizer, by their names in sync_2ff
+def power_good_flop(design, name):
+    found = [cell for cell in design.cells if FLOP_CELL.match(cell["type"])
+             and ".".join(cell["path"]).endswith(f"u_pwr_good_sync.{name}")]
+    if len(found) != 1 or "QN" not in found[0]["pins"]:
+        raise NetlistError(f"{len(found)} power-good synchronizer flops {name} with QN found, expected 1")
+    return found[0]
 
 
 def macro_words(cell):

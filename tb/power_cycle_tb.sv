@@ -90,16 +90,28 @@ module power_cycle_tb;
 
   `include "power_cycle.svh"
 
+  localparam logic [11:0] FLOW_OFFSET  = 12'h008;
+  localparam logic [11:0] FLOW_CMD     = 12'h00C;
   localparam logic [11:0] STATUS       = 12'h010;
   localparam logic [11:0] COUNT_BASE   = 12'h100;
   localparam int          FORWARDED    = 0;
   localparam int          SEGMENTS     = 1;
+  localparam int          OVERLAPPING  = 2;
+  localparam int          COMPARED     = 3;
+  localparam int          MISMATCHES   = 4;
+  localparam int          UNCHECKED    = 5;
   localparam int          HELD         = 7;
   localparam int          EARLY_DROP   = 8;
   localparam int          RELEASED     = 9;
   localparam int          LOST         = 10;
   localparam int          FAULTS       = 12;
+  localparam int          COMPARE_ONLY = 13;
   localparam int          GAP_LIMIT    = 16;
+
+  // Clamp indices at DIGEST_BANKS = 4
+  localparam int          CLAMPS_AT_4  = 498;
+  localparam int          CREDIT_TAKE  = 358;
+  localparam int          RELEASE_DONE = 423;
 
   // ------------------------------------------------------------ results
   int    errors = 0;
@@ -178,6 +190,7 @@ module power_cycle_tb;
   logic [31:0] expect_offset  [0:15][0:255];
   int          expect_length  [0:15][0:255];
   bit          expect_release [0:15][0:255];
+  bit          expect_optional [0:15][0:255];
   int          expect_head    [0:15];
   int          expect_tail    [0:15];
   int          outstanding = 0;
@@ -187,8 +200,28 @@ module power_cycle_tb;
     expect_offset[flow][expect_tail[flow] % 256]  = offset;
     expect_length[flow][expect_tail[flow] % 256]  = length;
     expect_release[flow][expect_tail[flow] % 256] = released;
+    expect_optional[flow][expect_tail[flow] % 256] = 0;
     expect_tail[flow]++;
     outstanding++;
+  endfunction
+
+  // A piece of a release that a fault cuts leaves whole or not at all
+  function automatic void expect_piece(input int flow, input logic [31:0] offset, input int length);
+    expect_segment(flow, offset, length, 1);
+    expect_optional[flow][(expect_tail[flow] - 1) % 256] = 1;
+  endfunction
+
+  // Called once the cut release has drained, so the pieces still expected
+  // never left
+  function automatic int drop_absent(input int flow);
+    int absent;
+    absent = 0;
+    while (expect_head[flow] != expect_tail[flow] && expect_optional[flow][expect_head[flow] % 256]) begin
+      expect_head[flow]++;
+      outstanding--;
+      absent++;
+    end
+    return absent;
   endfunction
 
   initial begin
@@ -281,6 +314,8 @@ module power_cycle_tb;
   logic [3:0]  event_code   [0:31];
   logic [6:0]  event_flow   [0:31];
   logic [31:0] event_offset [0:31];
+  bit          event_free   [0:31];
+  logic [31:0] event_seen   [0:31];
   int          events_expected = 0;
   int          events_seen = 0;
 
@@ -288,7 +323,15 @@ module power_cycle_tb;
     event_code[events_expected]   = code;
     event_flow[events_expected]   = flow;
     event_offset[events_expected] = offset;
+    event_free[events_expected]   = 0;
     events_expected++;
+  endfunction
+
+  // The offset is checked by the caller once the event has arrived
+  function automatic int expect_event_count(input logic [3:0] code, input logic [6:0] flow);
+    expect_event(code, flow, 32'd0);
+    event_free[events_expected - 1] = 1;
+    return events_expected - 1;
   endfunction
 
   always @(posedge clk) begin
@@ -296,10 +339,11 @@ module power_cycle_tb;
       if (events_seen >= events_expected)
         fail($sformatf("unexpected event: code %0d flow %0d offset %0d", ev_code, ev_flow, ev_offset));
       else if (ev_code !== event_code[events_seen] || ev_flow !== event_flow[events_seen] ||
-               ev_offset !== event_offset[events_seen])
+               (!event_free[events_seen] && ev_offset !== event_offset[events_seen]))
         fail($sformatf("event %0d: code %0d flow %0d offset %0d, expected code %0d flow %0d offset %0d",
                        events_seen, ev_code, ev_flow, ev_offset, event_code[events_seen],
                        event_flow[events_seen], event_offset[events_seen]));
+      if (events_seen < 32) event_seen[events_seen] = ev_offset;
       events_seen++;
     end
   end
@@ -357,6 +401,20 @@ module power_cycle_tb;
     end
   end
 
+  // Waiting beat held
+  logic [311:0] waiting_beat;
+  bit           waiting = 0;
+  int           waiting_cycles = 0;
+
+  always @(posedge clk) begin
+    if (check_ports && waiting && (out_valid !== 1'b1 ||
+                                   {out_data, out_flow, out_offset, out_length, out_last} !== waiting_beat))
+      fail($sformatf("egress beat withdrawn or changed while out_ready was low: out_valid %b", out_valid));
+    waiting      = out_valid === 1'b1 && out_ready !== 1'b1;
+    waiting_beat = {out_data, out_flow, out_offset, out_length, out_last};
+    if (waiting) waiting_cycles++;
+  end
+
   // ------------------------------------------------------------ APB
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     int waits;
@@ -384,6 +442,37 @@ module power_cycle_tb;
     apb_penable = 0;
   endtask
 
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    int waits;
+    @(negedge pclk);
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = 1;
+    apb_paddr   = address;
+    apb_pwdata  = data;
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 40) begin
+        fail($sformatf("APB write of 0x%03h does not complete", address));
+        break;
+      end
+    end
+    if (apb_pslverr !== 1'b0) fail($sformatf("APB write of 0x%03h ends with pslverr %b", address, apb_pslverr));
+    #1;
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    apb_read(COUNT_BASE + 12'(4 * index), value);
+  endtask
+
   task automatic expect_counter(input int index, input int expected, input string name);
     logic [31:0] value;
     apb_read(COUNT_BASE + 12'(4 * index), value);
@@ -392,14 +481,45 @@ module power_cycle_tb;
   endtask
 
   // ------------------------------------------------------------ waits
-  task automatic wait_ready(input int limit);
+  task automatic wait_ready(input int limit, input string after);
     int waited;
     waited = 0;
     while (in_ready !== 1'b1) begin
       @(posedge clk);
       waited++;
       if (waited == limit) begin
-        fail("in_ready never rose after reset");
+        fail($sformatf("in_ready never rose %s", after));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_event(input int index, input int limit);
+    int waited;
+    waited = 0;
+    while (events_seen <= index) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("event %0d (code %0d) never came", index, event_code[index]));
+        return;
+      end
+    end
+  endtask
+
+  // No beat of the flow on egress for a while
+  task automatic wait_flow_quiet(input int flow, input int quiet, input int limit);
+    int waited;
+    int idle;
+    waited = 0;
+    idle   = 0;
+    while (idle < quiet) begin
+      @(posedge clk);
+      if ((in_segment && segment_flow == flow) || (out_valid === 1'b1 && out_flow === 7'(flow))) idle = 0;
+      else                                                                                  idle++;
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("egress of flow %0d never went quiet", flow));
         return;
       end
     end
@@ -464,18 +584,46 @@ module power_cycle_tb;
   end
 
   // One early piece held, then its gap filled: both leave in order
-  task automatic hold_and_release(input int flow, input logic [31:0] gap, input int length);
-    send(flow, gap, length);
+  task automatic hold_and_release(input int flow, input logic [31:0] start, input int gap, input int length);
+    send(flow, start + gap, length);
     repeat (60) @(posedge clk);
-    send(flow, 0, gap);
-    expect_segment(flow, 0, gap, 0);
-    expect_segment(flow, gap, length, 1);
+    send(flow, start, gap);
+    expect_segment(flow, start, gap, 0);
+    expect_segment(flow, start + gap, length, 1);
   endtask
 
   // ------------------------------------------------------------ power cycles
-  task automatic rail_fall();
-    @(negedge clk);
-    #0.1;
+  // A fall that closes open clamps tears the captures at the next edge:
+  // every clamp that drops from 1 reads X until just after that edge. With
+  // a late synchronizer, the first flop of the power-good synchronizer also
+  // misses that edge. Both runs of the trace comparison tear alike, because
+  // the tear comes from the clamp enable and not from the rail, so a trace
+  // difference still means that a domain without power reached the core.
+  logic [CLAMPS-1:0] torn = '0;
+  int                torn_count = 0;
+  bit                tearing = 0;
+  bit                sync_late = 0;
+  int                sync_edges = 0;
+  bit                sync_watch = 0;
+  int                sync_expected = 0;
+
+  task automatic rail_cut(input bit late);
+    logic [CLAMPS-1:0] inputs;
+    torn = '0;
+    if (`CLAMP_ENABLE_N === 1'b1) begin
+      read_clamp_inputs(inputs);
+      for (int index = 0; index < CLAMPS; index++) torn[index] = inputs[index] === 1'b1;
+    end
+    torn_count = $countones(torn);
+    tear_clamps(torn);
+    tearing = torn_count > 0;
+    if (late) begin
+      force `PWR_GOOD_FIRST = 1'b0;
+      sync_late = 1;
+    end
+    sync_watch    = 1;
+    sync_edges    = 0;
+    sync_expected = late ? 3 : 2;
     sw_pwr_good = 0;
     if (!$test$plusargs("rail_kept")) rail_off();
     if ($test$plusargs("broken_clamp")) begin
@@ -483,6 +631,64 @@ module power_cycle_tb;
       $display("POWER selftest: one clamp output forced unknown while the rail is off");
     end
     check_domain = 1;
+  endtask
+
+  // The releases also undo the selftest's force on its clamp, so it is
+  // forced again
+  always @(posedge clk) begin
+    #0.1;
+    if (tearing) begin
+      mend_clamps(torn);
+      if ($test$plusargs("broken_clamp")) force `BROKEN_CLAMP = 1'bx;
+      tearing = 0;
+    end
+    if (sync_watch) begin
+      sync_edges++;
+      if (sync_late && sync_edges == 2) begin
+        release `PWR_GOOD_FIRST;
+        sync_late = 0;
+      end
+      if (`PWR_GOOD_SYNC === 1'b0) begin
+        if (sync_edges != sync_expected)
+          fail($sformatf("synchronized power-good fell after edge k + %0d, expected k + %0d", sync_edges - 1, sync_expected - 1));
+        sync_watch = 0;
+      end
+      else if (sync_edges > sync_expected) begin
+        fail($sformatf("synchronized power-good still %b after edge k + %0d", `PWR_GOOD_SYNC, sync_edges - 1));
+        sync_watch = 0;
+      end
+    end
+  end
+
+  task automatic rail_fall();
+    @(negedge clk);
+    #0.1;
+    rail_cut(0);
+  endtask
+
+  // The fall comes in the half cycle before the edge that captures the
+  // count-th 1 on the input of the clamp
+  task automatic fault_at_clamp(input int index, input int count, input bit late, input int limit);
+    logic [CLAMPS-1:0] inputs;
+    int                seen;
+    string             timing;
+    seen = 0;
+    for (int waited = 0; waited < limit; waited++) begin
+      @(negedge clk);
+      read_clamp_inputs(inputs);
+      if (inputs[index] === 1'b1) seen++;
+      if (seen == count) begin
+        #0.1;
+        rail_cut(late);
+        if (torn[index] !== 1'b1) fail($sformatf("clamp %0d was not torn by the fault", index));
+        if (late) timing = "late";
+        else      timing = "early";
+        $display("POWER rail off at cycle %0d (fault as clamp %0d input is 1, occurrence %0d, %0d clamps torn, %s synchronizer)",
+                 cycle, index, count, torn_count, timing);
+        return;
+      end
+    end
+    fail($sformatf("clamp %0d input was 1 in %0d of %0d cycles, fault not placed", index, seen, limit));
   endtask
 
   task automatic rail_rise();
@@ -498,6 +704,119 @@ module power_cycle_tb;
   int early_dropped = 0;
   int lost = 0;
   int faults = 0;
+  int overlap_beats = 0;
+  int bytes_below = 0;
+
+  task automatic rail_back();
+    rail_rise();
+    wait_clamps_open(600);
+    check_domain = 0;
+    wait_ack(1'b0, 600);
+    $display("POWER domain on at cycle %0d, %0d checked cycles", cycle, checked_cycles);
+  endtask
+
+  // Fault at a credit take in mid-release
+  task automatic release_fault(input int flow, input int take, input bit late);
+    int          first_event;
+    int          absent;
+    int          left;
+    logic [31:0] resumed;
+
+    // 32 beats make eight pieces of four
+    send(flow, 256, 1024);
+    held++;
+    repeat (80) @(posedge clk);
+    send(flow, 0, 256);
+    expect_segment(flow, 0, 256, 0);
+    for (int piece = 0; piece < 8; piece++) expect_piece(flow, 256 + 128 * piece, 128);
+
+    fault_at_clamp(CREDIT_TAKE, take, late, 600);
+    faults++;
+    first_event = expect_event_count(4'd7, 7'd0);
+    wait_ready(100, "after the fault");
+    wait_event(first_event, 100);
+    wait_flow_quiet(flow, 40, 400);
+
+    // Pieces whose beats were not all taken cannot have left
+    absent  = drop_absent(flow);
+    left    = 8 - absent;
+    resumed = 256 + 128 * left;
+    lost   += absent;
+    $display("POWER release of flow %0d cut: %0d pieces whole, %0d lost, event 7 counts %0d, expected offset %0d",
+             flow, left, absent, event_seen[first_event], resumed);
+    if (left > (take - 1) / 4) fail($sformatf("%0d pieces left whole, only %0d were read in full", left, (take - 1) / 4));
+    if (event_seen[first_event] !== absent)
+      fail($sformatf("event 7 counts %0d pieces, %0d did not leave", event_seen[first_event], absent));
+    repeat (30) @(posedge clk);
+    rail_back();
+
+    // The resend overlaps up to the expected offset and forwards the rest
+    send(flow, 256, 1024);
+    overlap_beats += 32;
+    bytes_below   += resumed - 256;
+    if (resumed < 1280) expect_segment(flow, resumed, 1280 - resumed, 0);
+    send(flow, 1280, 64);
+    expect_segment(flow, 1280, 64, 0);
+    hold_and_release(flow, 1344, 64, 96);
+    held++;
+    repeat (40) @(posedge clk);
+  endtask
+
+  // Fault at the end of a flow command's free walk
+  task automatic command_fault(input int flow, input bit late);
+    int          first_event;
+    logic [31:0] status;
+
+    // Three pieces, the last appended behind the first two
+    send(flow, 512, 256);
+    send(flow, 1024, 128);
+    held += 2;
+    repeat (100) @(posedge clk);
+
+    apb_write(FLOW_OFFSET, 32'd4096);
+    first_event = expect_event_count(4'd7, 7'd0);
+    fork
+      apb_write(FLOW_CMD, 32'(flow));
+      fault_at_clamp(RELEASE_DONE, 1, late, 1000);
+    join
+    faults++;
+    wait_ready(100, "after the fault");
+    wait_event(first_event, 100);
+
+    // Pieces freed in the last cycles before the fault may still count
+    $display("POWER flow command on flow %0d cut: event 7 counts %0d of its 3 pieces", flow, event_seen[first_event]);
+    if (event_seen[first_event] > 3)
+      fail($sformatf("event 7 counts %0d pieces, at most 3 were held", event_seen[first_event]));
+    lost += event_seen[first_event];
+    repeat (60) @(posedge clk);
+    rail_back();
+    apb_read(STATUS, status);
+    if (status[5] !== 1'b0) fail($sformatf("STATUS reads 0x%08h, flow command still busy", status));
+
+    // The flow opens at FLOW_OFFSET with nothing held
+    send(flow, 4096, 100);
+    expect_segment(flow, 4096, 100, 0);
+    hold_and_release(flow, 4196, 60, 64);
+    held++;
+    repeat (40) @(posedge clk);
+  endtask
+
+  // Egress back-pressure
+  bit          toggle_ready = 0;
+  logic [15:0] ready_pattern = 16'hACE1;
+  int          ready_run = 0;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (toggle_ready) begin
+      if (ready_run == 0) begin
+        ready_pattern = {ready_pattern[14:0], ready_pattern[15] ^ ready_pattern[13] ^ ready_pattern[12] ^ ready_pattern[10]};
+        out_ready     = !out_ready;
+        ready_run     = out_ready ? 1 + ready_pattern[2:0] : 1 + ready_pattern[4:0] % 24;
+      end
+      ready_run--;
+    end
+  end
 
   initial begin
     for (int flow = 2; flow <= 5; flow++) next_offset[flow] = 0;
@@ -511,14 +830,14 @@ module power_cycle_tb;
     #50;
     rst_n   = 1;
     presetn = 1;
-    wait_ready(400);
+    wait_ready(400, "after reset");
     wait_ack(1'b0, 800);
     repeat (10) @(posedge clk);
     check_ports = 1;
     $display("POWER domain on after reset at cycle %0d", cycle);
 
     // Holding with the rail on
-    hold_and_release(1, 128, 64);
+    hold_and_release(1, 0, 128, 64);
     held++;
     send(9, 256, 64);
     held++;
@@ -560,7 +879,7 @@ module power_cycle_tb;
     $display("POWER domain on at cycle %0d, %0d checked cycles so far", cycle, checked_cycles);
 
     // Holding resumes, and the piece lost at power-down stays lost
-    hold_and_release(8, 64, 96);
+    hold_and_release(8, 0, 64, 96);
     held++;
     send(9, 0, 320);
     expect_segment(9, 0, 320, 0);
@@ -588,10 +907,32 @@ module power_cycle_tb;
 
     send(10, 0, 64);
     expect_segment(10, 0, 64, 0);
-    hold_and_release(11, 64, 64);
+    hold_and_release(11, 0, 64, 64);
     held++;
     repeat (100) @(posedge clk);
-    window     = 0;
+
+    // Torn captures at the clamps
+    if (CLAMPS != CLAMPS_AT_4) fail($sformatf("%0d clamps, the torn captures assume %0d", CLAMPS, CLAMPS_AT_4));
+    window = 0;
+    release_fault(12, 10, 0);
+    release_fault(14, 17, 1);
+    command_fault(13, 0);
+    command_fault(15, 1);
+
+    // Credits after the faults, with a release of four pieces
+    send(6, 256, 512);
+    held++;
+    repeat (60) @(posedge clk);
+    send(6, 0, 256);
+    expect_segment(6, 0, 256, 0);
+    for (int piece = 0; piece < 4; piece++) expect_segment(6, 256 + 128 * piece, 128, 1);
+    toggle_ready = 1;
+    $display("POWER out_ready toggles from cycle %0d", cycle);
+    repeat (800) @(posedge clk);
+    toggle_ready = 0;
+    #0.1;
+    out_ready = 1;
+    $display("POWER out_ready steady from cycle %0d, a beat waited in %0d cycles", cycle, waiting_cycles);
     background = 0;
     wait_drained(3000);
     repeat (50) @(posedge clk);
@@ -604,6 +945,19 @@ module power_cycle_tb;
     expect_counter(RELEASED, released_beats, "released beats");
     expect_counter(LOST, lost, "pieces lost");
     expect_counter(FAULTS, faults, "power faults");
+    expect_counter(OVERLAPPING, overlap_beats, "overlapping beats");
+    expect_counter(MISMATCHES, 0, "digest mismatches");
+    expect_counter(COMPARE_ONLY, 0, "compare-only beats");
+    begin
+      logic [31:0] compared;
+      logic [31:0] unchecked;
+      read_counter(COMPARED, compared);
+      read_counter(UNCHECKED, unchecked);
+      $display("POWER counters 3 and 5: %0d granules compared, %0d bytes unchecked, of %0d bytes below the expected offset",
+               compared, unchecked, bytes_below);
+      if (compared * 32 + unchecked !== bytes_below)
+        fail($sformatf("%0d granules compared and %0d bytes unchecked, %0d bytes overlapped", compared, unchecked, bytes_below));
+    end
     if (events_seen != events_expected)
       fail($sformatf("%0d events seen, %0d expected", events_seen, events_expected));
     if (window_beats == 0) fail("no egress beat during the power cycles");
