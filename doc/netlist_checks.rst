@@ -262,6 +262,13 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
+   check-power-cycle  P19 eco 6_final.odb  pass   4,657 cycles, 923 with the clamps closed, traces       746 s
+                                                  equal. The two cut releases leave 2 and 4 pieces
+                                                  whole, and event 7 counts 6, 4, 1 and 0 pieces
+   check-power-cycle  P19 3_3_place_gp.odb pass   as on P19 eco 6_final.odb, 924 cycles with the         621 s
+                                                  clamps closed
+   check-power-cycle  P18 eco 6_final.odb  fail   ``in_ready`` unknown 8 cycles after the fault at the   326 s
+                                                  10th credit take (clamp 358), in both runs
    check-scan-flush   P18 eco 6_final.odb  pass   16 chains (12 x 994, 645, 645, 646, 81), 1,175         377 s
                                                   shifts, every clamp open and ``sw_sleep_ack`` held
                                                   in every shift
@@ -395,6 +402,12 @@ writing the netlist and every run of the target.
    check-clock        4_cts.odb            fail   as 6_final.odb with the placement estimate, SLVT        34 s
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
+
+The first three rows are of the power-cycle testbench with the torn captures
+of section 4, on the databases of run P19 (the RTL of commit 63d8aa7) and on
+the final database of run P18. Release 1.3 fails it because its egress merge
+counts the release credit take at the edge that captures it. The other rows
+are of the testbench before the torn captures.
 
 The rows marked P18 are of the final (ECO) database of run P18, the run of
 record of release 1.3, and those marked P17 of run P17 before it, whose two
