@@ -244,6 +244,10 @@ address or resource.
    power fault during a release                             each piece leaves whole or not at all, and
                                                             the flow resumes after the last whole piece
                                                             (section 8.1)
+   power fault during a flow command that frees held pieces the command ends and re-opens the flow. The
+                                                            pieces not yet freed, from none to all of the
+                                                            flow's pieces by the cycle of the fault, count
+                                                            as lost in counter 10 and event 7
    two events in one cycle                                  both queued in source order (digest,
                                                             classifier, power), or dropped and counted
                                                             when the queue is full

@@ -302,7 +302,8 @@ are compared at the end of each case. A case that fails resets the block with
 Sign-off runs the bench on the design at its default of 4 digest banks.
 ``make check-banks`` builds the bench with Verilator again at 2, 4 and 8
 banks, where only the dut instance differs, and runs the window section
-at 2 and 8 banks and the BIST result with a stuck bit in bank 4 and bank 7 at
+and the faults run's cut window (``+fault=window_cut``) at 2 and 8 banks, and
+the BIST result with a stuck bit in bank 4 and bank 7 at
 8 banks and in bank 1 at 4 banks. The bench takes the bank count from
 ``+digest_banks`` and checks it in CONFIG. The stuck bit is a feature of the
 256x128 macro model, which is fault free without ``+sram_stuck``.

@@ -185,6 +185,73 @@ foreach entry $::macro_clocks {
     [$macro getName] [$best getName] $best_count $best_arrival $target]
 }
 
+# ------------------------------------------------------------------ scan chain ends
+# The last flop of a chain is a port register of its scan_out pin, which the
+# sign-off port skew holds to the mean arrival of the port registers. The
+# gated tree of VDD_SW arrives later than the rest, and in run P19 a VDD_SW
+# chain ended on the latest sink of that tree, 69 ps from the mean. Each
+# VDD_SW chain therefore ends on the flop, among its last 64, whose clock
+# arrives nearest the mean of the ungated registers, which is moved from its
+# place in the chain to the end.
+source [file join [file dirname [info script]] scan.tcl]
+estimate_parasitics -placement
+set target [mean_arrival [register_clock_pins [clock_leaves [[$block findBTerm clk] getNet]]]]
+
+foreach clamp [$block getInsts] {
+  if {![regexp {^u_clamp\.scan_out_(\d+)\.u_and$} [$clamp getName] -> index]} continue
+
+  # the clamp input that comes from the chain
+  set end_pin ""
+  foreach name {A B} {
+    set source [scan_source [[$clamp findITerm $name] getNet]]
+    if {$source ne "NULL" && ![scan_is_port $source] && [[[$source getInst] getMaster] isSequential]} {
+      set end_pin [$clamp findITerm $name]
+    }
+  }
+  if {$end_pin eq ""} { utl::error FLW 915 "No chain behind [$clamp getName]." }
+
+  # the chain's last flops, latest first
+  set chain {}
+  set inst [[scan_source [$end_pin getNet]] getInst]
+  while {[llength $chain] < 64} {
+    lappend chain $inst
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    if {$source eq "NULL" || [scan_is_port $source]} break
+    set inst [$source getInst]
+  }
+
+  set best ""
+  set best_error 1e18
+  foreach inst $chain {
+    if {[scan_is_first_stage $inst]} continue
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $inst
+      set best_error $error
+      set best_arrival $arrival
+    }
+  }
+  set last [lindex $chain 0]
+  set last_arrival [get_property [get_pins "[$last getName]/CLK"] arrival_max_rise]
+  if {$best ne "" && $best ne $last} {
+    set position [lsearch -exact $chain $best]
+    set next [lindex $chain [expr {$position - 1}]]
+    set into_best [[$best findITerm SI] getNet]
+    set from_best [[$next findITerm SI] getNet]
+    set from_last [$end_pin getNet]
+    foreach pin [list [$next findITerm SI] [$best findITerm SI] $end_pin] { $pin disconnect }
+    [$next findITerm SI] connect $into_best
+    [$best findITerm SI] connect $from_last
+    $end_pin connect $from_best
+  } else {
+    set best $last
+    set best_arrival $last_arrival
+  }
+  puts [format "cts: chain %d ends on %s, clock at %.1f ps (was %s at %.1f ps) against a mean of %.1f ps" \
+    $index [$best getName] $best_arrival [$last getName] $last_arrival $target]
+}
+
 # ------------------------------------------------------------------ repair
 estimate_parasitics -placement
 report_clock_skew
