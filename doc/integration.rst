@@ -76,7 +76,7 @@ The port budgets count from the block's mean clock arrival over its
 registers, so the registers at the other end of each stream must be clocked at
 that time. The chip's tree must therefore deliver ``clk`` and ``pclk`` to the
 block's pins earlier than to those registers by the arrivals listed below
-(sign-off of run P18, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
+(sign-off of run P21, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
 views give the spread of the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -85,12 +85,12 @@ views give the spread of the tree as ``min_clock_tree_path`` and
    ====== ======== ========
    Clock  SS       FF
    ====== ======== ========
-   clk    352.1 ps 209.6 ps
-   pclk   79.0 ps  45.9 ps
+   clk    350.8 ps 208.2 ps
+   pclk   77.6 ps  45.3 ps
    ====== ======== ========
 
 The ingress and egress port flops lie within 30 ps of the mean over the port
-flops alone, which is 376.4 ps at SS and 226.5 ps at FF (run P18).
+flops alone, which is 374.0 ps at SS and 224.8 ps at FF (run P21).
 
 4 Power controller
 ------------------
@@ -233,7 +233,7 @@ The block has 16 scan chains, stitched in the layout. They shift at 10 ns with
    scan_in[15]     scan_out[15]    pclk    VDD
    =============== =============== ======= ========
 
-The chains of run P18 hold 994 flops each on ``clk`` and VDD, 645, 645 and
+The chains of run P21 hold 994 or 995 flops each on ``clk`` and VDD, 645, 645 and
 646 on VDD_SW, and 81 on ``pclk``. Scan is entered with ``scan_mode`` at 1 and
 VDD_SW on, and shift with ``scan_en`` at 1, both clocks at 10 ns. The scan flops have only an inverted output, so data may come out
 inverted, depending on the number of flops in a chain. While ``scan_mode`` is 1
@@ -339,42 +339,42 @@ The tolerance is 51 ps at SS and 38 ps at FF, made up as follows:
   distributed net at sign-off, and the model's arcs assume edges of zero slew
   at its pins.
 
-The figures of run P18, the run of record (commit 19b8986, release 1.3), are listed below.
+The figures of run P21, the run of record (commit b8bccfe, release 1.4), are listed below.
 Its ``make signoff`` wrote the views and ran this check on them. Each row gives the worst slack of the group at sign-off and in
 the chip netlist, and the range of the differences over its ports.
 
-.. table:: Chip-level port slacks, run P18 (ps)
+.. table:: Chip-level port slacks, run P21 (ps)
 
    =================== ===== ======== ======== =============== ======== ======== ===============
    Ports               Check SS       SS       SS difference   FF       FF       FF difference
                              sign-off chip                     sign-off chip
    =================== ===== ======== ======== =============== ======== ======== ===============
-   in_* inputs         setup     26.9     61.7  +29.3 to +34.8    174.7    196.9  +20.2 to +23.5
-   in_* inputs         hold      69.8     98.8  +27.5 to +33.6     15.1     29.8  +13.2 to +16.3
-   in_ready            setup    157.6    124.9           -32.7    229.9    205.3           -24.6
-   in_ready            hold     104.7     77.5           -27.3     52.7     38.4           -14.3
-   out_*, ev_* outputs setup    196.2    163.5  -33.0 to -27.9    329.3    304.8  -24.8 to -18.1
-   out_*, ev_* outputs hold      89.4     61.1  -29.4 to -23.2     43.7     28.8  -16.9 to -12.2
-   out_ready, ev_ready setup     26.4     66.6  +33.7 to +40.2    192.9    221.6  +22.7 to +28.6
-   out_ready, ev_ready hold      65.0     96.6  +31.6 to +38.1     18.2     32.6  +14.4 to +19.8
-   apb_* inputs        setup   5433.4   5461.1  +24.5 to +27.7   5692.2   5707.8  +13.5 to +15.6
-   apb_* inputs        hold      35.6     48.2  +11.1 to +13.4      9.7     15.2    +4.9 to +5.7
-   apb_* outputs       setup   5688.3   5686.8    -1.6 to -0.2   5835.9   5833.2    -2.8 to -1.7
-   apb_* outputs       hold     100.9     92.7    -8.9 to -7.5     49.0     45.1    -4.6 to -3.5
+   in_* inputs         setup     41.1     73.3  +28.4 to +34.2    171.7    193.1  +19.4 to +22.1
+   in_* inputs         hold      66.0     96.1  +26.9 to +33.4     14.7     28.4  +12.7 to +15.6
+   in_ready            setup    152.4    120.8           -31.6    226.5    203.1           -23.4
+   in_ready            hold     110.1     81.3           -28.9     55.0     40.6           -14.4
+   out_*, ev_* outputs setup    164.6    133.9  -32.1 to -28.5    320.3    296.6  -23.9 to -17.4
+   out_*, ev_* outputs hold      98.0     69.7  -31.5 to -25.6     46.7     32.5  -18.5 to -12.2
+   out_ready, ev_ready setup     15.7     55.1  +36.0 to +39.4    191.1    220.8  +24.6 to +29.8
+   out_ready, ev_ready hold      89.7    124.2   -0.8 to +35.6     49.8     44.7   -5.2 to +19.0
+   apb_* inputs        setup   5497.2   5522.9   -1.9 to +25.8   5717.5   5732.3  -13.1 to +14.8
+   apb_* inputs        hold      36.5     49.2  +10.0 to +14.1     10.7     16.2    +5.3 to +6.8
+   apb_* outputs       setup   5670.2   5669.1    -1.5 to -0.5   5823.6   5821.3    -2.7 to -1.7
+   apb_* outputs       hold     103.7     95.3    -8.5 to -7.4     49.8     45.4    -4.5 to -3.5
    =================== ===== ======== ======== =============== ======== ======== ===============
 
-Of the 754 budgeted ports, 1,455 setup and hold checks are compared at each
+Of the 754 budgeted ports, 1,457 setup and hold checks are compared at each
 corner. An input has a sign-off figure only where it starts the worst path at
 some register, which holds for two APB inputs in setup. The largest
-differences are +40.2 ps at SS and +28.6 ps at FF, both at ``out_ready``
-setup (run P11: +42.8 and +28.7 ps). The check takes 3 s and ``make views``
-7.5 minutes at 12 threads (run P18).
+differences are +39.4 ps at SS and +29.8 ps at FF, both at ``out_ready``
+setup (run P18: +40.2 and +28.6 ps). The check takes 2 s and ``make views``
+5.5 minutes at 12 threads (run P21).
 
 The Liberty views of run P8 written before this check fail it at 2,684 port
 checks, by up to 294 ps, because they were timed without parasitics, which made
 the model's clock insertion 70 to 95 ps short at SS. With the corners swapped
 the check failed at 2,156 port checks in run P8 (2,238 in run P9, 2,217 in
-run P10, 2,223 in run P11, 2,209 in run P18). The outputs move most (``out_data`` setup
+run P10, 2,223 in run P11, 2,209 in run P18, 2,168 in run P21). The outputs move most (``out_data`` setup
 by +163 to +176 ps and hold by -195 to -209 ps at SS), while the inputs move
 less (``in_data`` setup by -16 to +49 ps at SS), so a wrong model is caught
 mainly at the outputs.
@@ -384,8 +384,8 @@ mainly at the outputs.
 
 The fakeram views of the ten macros are typical only and carry a 10% derate at
 SS and FF. Every figure that involves them is therefore an estimate: the
-block's setup and hold slacks (run P18: +11.0 ps setup at SS, +2.2 ps hold at
-FF), the power (117.0 mW at the full-rate workload) and the static IR drop
-(1.27% on VDD, 1.45% on VDD_SW, 2.10% on VSS), and the macro power of 4.5 mW
+block's setup and hold slacks (run P21: +10.2 ps setup at SS, +2.3 ps hold at
+FF), the power (116.9 mW at the full-rate workload) and the static IR drop
+(1.23% on VDD, 1.45% on VDD_SW, 2.10% on VSS), and the macro power of 4.5 mW
 per 256x128 and 2 mW per 128x64 that the IR budget uses. The port budgets of
 sections 2 and 10 do not depend on the macros.

@@ -262,6 +262,25 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
+   check-power-cycle  P21 eco 6_final.odb  pass   4,657 cycles, 923 with the clamps closed, traces       334 s
+                                                  equal
+   check-scan-flush   P21 eco 6_final.odb  pass   16 chains (12 of 994 or 995, 645, 645, 646, 81),       310 s
+                                                  1,175 shifts, every clamp open and
+                                                  ``sw_sleep_ack`` held in every shift
+   check-xcheck       P21 eco 6_final.odb  pass   no unknown control output after reset (698 cycles)     81 s
+   check-clock        P21 eco 6_final.odb  pass   utilization 58.8%, SLVT 5.1%. At SS: ``clk``           152 s
+                                                  insertion 331.0 to 459.4 ps, skew 128.4 ps, ``pclk``
+                                                  skew 4.3 ps, port flops within 19.2 ps of their
+                                                  mean of 374.0 ps. At FF: ``clk`` insertion 198.1
+                                                  to 275.6 ps, skew 77.5 ps, port flops within
+                                                  14.4 ps of their mean of 224.8 ps. From the
+                                                  extracted SPEF
+   check-views        P21 views            pass   795 LEF signal pins, supplies VDD, VDD_SW and VSS,     n/a
+                                                  832 delay tables in each view, fast over slow 0.47
+                                                  to 0.70
+   check-chip         P21 views            pass   1,457 slacks compared at each corner, worst            2 s
+                                                  difference +39.4 ps at SS (tolerance 51) and
+                                                  +29.8 ps at FF (38), both at ``out_ready`` setup
    check-power-cycle  P19 eco 6_final.odb  pass   4,657 cycles, 923 with the clamps closed, traces       746 s
                                                   equal. The two cut releases leave 2 and 4 pieces
                                                   whole, and event 7 counts 6, 4, 1 and 0 pieces
@@ -403,9 +422,12 @@ writing the netlist and every run of the target.
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
 
-The first three rows are of the power-cycle testbench with the torn captures
-of section 4, on the databases of run P19 (the RTL of commit 63d8aa7) and on
-the final database of run P18. Release 1.3 fails it because its egress merge
+The rows marked P21 are of the final (ECO) database of run P21, the run of
+record of release 1.4, on which ``make signoff`` ran every target of this
+table beside the sign-off run. The three rows after them are of the
+power-cycle testbench with the torn captures of section 4, on the databases
+of run P19 (the RTL of commit 63d8aa7) and on the final database of run
+P18. Release 1.3 fails it because its egress merge
 counts the release credit take at the edge that captures it. The other rows
 are of the testbench before the torn captures.
 

@@ -9,7 +9,7 @@ is a flat ASAP7 block, `normalizer`, at 1.06 GHz (943 ps) with ten SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed database of run P18 (runs/runs.rst) with the routing
+The picture is the routed database of run P21 (runs/runs.rst) with the routing
 hidden and the standard cells coloured by the unit they belong to. The
 classifier takes the west edge, with the context macro in the south-west
 corner, and carries the forward band along the south. The VDD_SW region
@@ -23,91 +23,96 @@ picture` redraws it.
 
 ## Targets
 
-Every figure below is from run P18, the run of record, unless the row says
-otherwise: commit 19b8986 (release 1.3, the RTL with the repairs of design
-review section 3, and the flow with the two fixes that run P17 called for),
-run from P17's results up to the global placement with the flow's steps and
+Every figure below is from run P21, the run of record, unless the row says
+otherwise: commit b8bccfe (release 1.4, the RTL of commit 63d8aa7 with the
+repairs of design review section 4, and the flow with the two fixes that run
+P19 called for), run from P19's placed database through the tree, routes and
 `make eco`, then `make signoff -o final SIGNOFF_FLAGS=--record`
-(runs/runs.rst, sections 21 and 22, and runs/p18_signoff.txt). The commits
-after 19b8986 change documents, run records and the pending list. Figures
+(runs/runs.rst, sections 23 to 25, and runs/p21_signoff.txt). The commits
+after b8bccfe change documents, run records and the pending list. Figures
 that involve the SRAMs rest on the kit's typical-only fakeram views with a
 10% derate, so timing, power and drop are estimates.
 
-| Target | Specification | Measured (run P18) | Source | State |
+| Target | Specification | Measured (run P21) | Source | State |
 |---|---|---|---|---|
 | Ingress rate, in order and overlapping | at least 99 beats per 100 clocks | 100, and 100 for two-beat segments of 2, 6 and 32 flows | bench `+test=rate`, `+test=edges` | met |
-| In-order latency | 7 clocks | at most 6 edges after capture with no beat waiting in the skid buffer, asserted | bench | met |
+| In-order latency | 7 clocks without contention | at most 6 edges after capture without contention, asserted; what contention adds is given in Interface 3.5 | bench | met |
 | Bench runs | all pass | 12 of 12 runs, 16 of 16 items | signoff bench | met |
-| Other digest bank counts | 2 to 8 banks accepted | window and BIST result at 2, 4 and 8 banks pass | `make check-banks` | met |
+| Other digest bank counts | 2 to 8 banks accepted | window, window after a cut release and BIST result at 2, 4 and 8 banks pass | `make check-banks` | met |
 | Mutants, all modules | 26 of 30 | 28 of 30 | signoff mutants | met |
 | Mutants, control logic | 14 of 20 | 19 of 20 | signoff mutants | met |
 | Coverage, lines and branches | 90% | 99.4% and 98.6% | signoff coverage | met |
 | Protocol models | no error, each under 5 min | 4 runs, no error, longest 88 s (run beside P9; the models read no RTL and were not run again) | `make model` | met |
-| Synthesized cells | planned 48,000 (ceiling 96,000) | 90,191 | signoff size | within the ceiling; planned size corrected in the specification |
+| Synthesized cells | planned 48,000 (ceiling 96,000) | 90,154 | signoff size | within the ceiling; planned size corrected in the specification |
 | Utilization | 54%, outline fixed at RTL freeze | 56.5% at global placement, 2.5 points above 54% (58.8% routed, with tree, repair and repeaters); die 44,424 um2 against the goal of at most 44,424 | CI floorplan check, signoff goals | 2.5 points over; outline as fixed |
-| Setup, every mode, SS | no violation | +11.0 ps | signoff slack | met (estimate) |
-| Hold, every mode, SS and FF | no violation | +15.3 ps at SS, +2.2 ps at FF (forward data into hold store 0 low) | signoff slack | met (estimate) |
-| Hold at the macro inputs, global route against routed | within 5 ps at FF | none of the 10 macros within 5 ps, hold store 1 low 13.3 ps apart (P17: 5 of 10; P11, the best: 8 of 10) | `make check-macro-inputs`, runs.rst sections 13 to 22 | **not met** after eight attempts, pending |
-| SLVT share | at most 32% of cells | 5.5% | `make check-clock` | met |
-| Ingress and egress port flops about their mean | within 30 ps | 21.2 ps at SS, 18.0 ps at FF | `make check-clock` | met |
-| Port registers about their mean (sign-off, 855 `clk` registers) | at most 47.2 ps | 41.5 ps at SS | signoff clocks | met |
-| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 36.6 ps at TT (limit 60) | signoff electrical, clocks | met |
-| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.27%, 1.45%, 2.10% | signoff ir | met (estimate) |
-| Power, full-rate workload | recorded | 117.0 mW | signoff power | estimate |
+| Setup, every mode, SS | no violation | +10.2 ps | signoff slack | met (estimate) |
+| Hold, every mode, SS and FF | no violation | +9.5 ps at SS, +2.3 ps at FF (forward data into hold store 0 low) | signoff slack | met (estimate) |
+| Hold at the macro inputs, global route against routed | within 5 ps at FF | 5 of the 10 macros within 5 ps, the descriptor macro 13.7 ps apart (P18: none; P11, the best: 8 of 10) | `make check-macro-inputs`, runs.rst sections 13 to 25 | **not met** after eight attempts, pending |
+| SLVT share | at most 32% of cells | 5.1% | `make check-clock` | met |
+| Ingress and egress port flops about their mean | within 30 ps | 19.2 ps at SS, 14.4 ps at FF | `make check-clock` | met |
+| Port registers about their mean (sign-off, 853 `clk` registers) | at most 47.2 ps | 39.8 ps at SS | signoff clocks | met |
+| Clock slew, electrical limits | within Liberty and SDC | 0 pins over; clock pins at most 39.2 ps at TT (limit 60) | signoff electrical, clocks | met |
+| Static IR, VDD, VDD_SW, VSS | at most 2.4% at workload power | 1.23%, 1.45%, 2.10% | signoff ir | met (estimate) |
+| Power, full-rate workload | recorded | 116.9 mW | signoff power | estimate |
 | DRC, LVS | kit deck clean | clean | signoff drc, lvs | met |
 | Final netlist against the RTL | proved | equal | signoff equiv, rtl | met |
 | Scan shift through every chain | all 16 chains | pass, 1,175 shift cycles, `sw_sleep_ack` held | `make check-scan-flush` | met |
-| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 1,966 cycles, 565 with the clamps closed | `make check-power-cycle` | met |
+| VDD_SW power-cycle netlist simulation | nothing unknown past the clamps, order kept, drops counted | pass, 4,657 cycles, 923 with the clamps closed, four faults with torn captures | `make check-power-cycle` | met |
 | Four-state reset check | no unknown control output | pass, 698 cycles | `make check-xcheck` | met |
-| Hand-off views timed at chip level | agree with sign-off | within 40.2 ps at SS (tolerance 51) and 28.6 ps at FF (38) | `make check-chip` | met |
+| Hand-off views timed at chip level | agree with sign-off | within 39.4 ps at SS (tolerance 51) and 29.8 ps at FF (38) | `make check-chip` | met |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 repairs the thirteen faults that simulation at the ports found in
-release 1.0 (doc/design_review.rst, section 3): false digest mismatches from
-a compare window counted wrongly or fixed at 32 granules, a hang of
-`in_ready` under two flow commands, releases on a forgotten hold list or
-during BIST, short power faults, holds lost at a fault, the power handshake
-under early segments, ports still valid in the cycle after `rst_n` falls,
-two-beat segments below one beat per clock, `sw_sleep_ack` shifting in scan
-and the BIST result of digest banks 4 to 7. Each has a test that fails on
-release 1.0 and passes on release 1.3 (runs `+test=edges` and `+test=faults`,
-`make check-banks`, the scan flush check). The Interface states the rules
-that the repairs settle.
+Release 1.4 repairs two faults of release 1.3 at a power fault during a
+release (doc/design_review.rst, section 4). A piece cut by the fault had
+replaced the digests of granules still in the flow's compare window, so the
+sender's resend mismatched and the flow was dropped (D14). The egress merge
+counted the release unit's credit take at the edge that captured it from the
+clamps, so a fall of `sw_pwr_good` just before that edge could return a
+credit twice or never (D15), and a flow command's free acted on the release
+result in the same way (D16). The merge now counts the take three edges
+later, the free waits for the confirmed result, and the fill count of the
+flow drops by the granules whose digests were replaced (Interface 3.3 and
+8.1, Specification 7.4). The faults run and `make check-banks` (2 and 8
+digest banks) fail on release 1.3 and pass on release 1.4 for D14, and the
+power-cycle netlist simulation, which now tears the captures from the clamps
+at a fault, does so for D15 and D16. Interface 3.5 now states the in-order
+latency for the uncontended case and what each kind of contention adds.
 
-Run P18 is release 1.3's run of record. Its whole `signoff run` ends in
+Run P21 is release 1.4's run of record. Its whole `signoff run` ends in
 SIGNOFF PASS (28 checks; the project row `check-macro-inputs` in
 `signoff/pending` is not judged by the command), and the project's own
-checks pass on the same database: scan flush, VDD_SW power cycle, four-state
-reset, clock tree at SS and FF, the bench at 2, 4 and 8 digest banks, the
-views read back and the views timed in a chip netlist. No run with
-`--release` was made on it. The block is nevertheless **not signed off**:
-the agreement of hold at the macro inputs between the global route and the
-routed database is missed, its check (`make check-macro-inputs`) fails, and
-it stands in `signoff/pending`. The hand-off views (`make views`) are
-written from P18's database. Timing, power and IR drop rest on the
-typical-only fakeram views and are estimates, as is every figure of the
-integration notes that involves the SRAMs.
+checks pass on the same database: scan flush, VDD_SW power cycle with the
+torn captures, four-state reset, clock tree at SS and FF, the bench at 2, 4
+and 8 digest banks, the views read back and the views timed in a chip
+netlist. No run with `--release` was made on it. The block is nevertheless
+**not signed off**: the agreement of hold at the macro inputs between the
+global route and the routed database is missed, its check (`make
+check-macro-inputs`) fails, and it stands in `signoff/pending`. The hand-off
+views (`make views`) are written from P21's database. Timing, power and IR
+drop rest on the typical-only fakeram views and are estimates, as is every
+figure of the integration notes that involves the SRAMs.
 
-Run P17, the first layout of release 1.3 from synthesis, failed sign-off on
-one hold path at a scan input (-2.9 ps at FF) and the scan flush and power
-cycle checks, because the placement script took the scan-out clamps' enable
-from a clamp cell whose inputs the resizer had swapped. A scripted ECO on its
-routed database stopped in the detailed router (DRT-1231). The flow now takes
-the enable that most clamps share and gives the hold repair 20 ps more margin
-on the scan inputs (commit 19b8986), and P18 ran from P17's global placement
-inputs with it (runs.rst, sections 21 and 22).
+Run P19, the first layout of release 1.4 from synthesis, failed sign-off on
+the slew of one select net of 149 loads (378 ps against 320 ps) and on the
+clock arrival of one VDD_SW scan chain's last flop, a port register of
+`scan_out` (69 ps from the mean against 47 ps). The flow now repairs slew
+once more after the global route's timing repair, and ends each VDD_SW chain
+on a flop whose clock arrives near the register mean (commit b8bccfe). P20
+tried the first fix on P19's global route, and P21 ran from P19's placement
+with both (runs.rst, sections 23 to 25). Release 1.3's run of record was P18
+(runs.rst, section 22). The flow's only ECO is its own stage (`make eco`,
+flow/eco.tcl), and no other ECO script or patch is kept.
 
 The known weaknesses are listed below.
 
 - Hold at the macro inputs does not agree between global route and the
-  routed database within 5 ps: none of the 10 macros in P18, 5 of 10 in
-  P17 with the same RTL, 8 of 10 in P11, the best of eight well-founded
-  attempts (runs.rst, sections 13 to 20, where each attempt and what limits
-  it are described). The item stands in `signoff/pending`. Hold at every
+  routed database within 5 ps: 5 of the 10 macros in P21, none in P18, 8 of
+  10 in P11, the best of eight well-founded attempts (runs.rst, sections 13
+  to 20, where each attempt and what limits it are described). The item stands in `signoff/pending`. Hold at every
   macro input closes in the flow's own repair and the ECO stage.
-- Hold at FF has 2.2 ps of margin, on a forward data bit into hold store 0
-  low, after the ECO stage slowed 7 cells.
+- Hold at FF has 2.3 ps of margin, on a forward data bit into hold store 0
+  low, after the ECO stage slowed 15 cells.
 - The ECO stage changes only thresholds. The detailed router's incremental
   mode did not serve a change with new cells or connections on P7's or on
   P17's routed database, so such a change needs a new route.
@@ -116,7 +121,7 @@ The known weaknesses are listed below.
 - The utilization at global placement is 56.5%, 2.5 points above the
   specified 54%. The outline was fixed at RTL freeze (54.8% then); the
   power-fault change of release 1.2 and the repairs of release 1.3 added
-  cells.
+  cells, and release 1.4 kept the count.
 - The six flops behind `in_ready`, `out_valid` and `ev_valid` take the
   synchronized reset at an asynchronous pin, and like the `sw_sleep_ack`
   flop they have no scan version and stay off the chains.
@@ -126,6 +131,21 @@ The known weaknesses are listed below.
   overlapping data, are unchanged.
 - One mutant of the draw, the context queue's second free slot stuck set,
   survives with no test written for it (doc/verification.rst, section 5).
+- The power-cycle simulation models a torn capture as unknown values on the
+  clamp outputs at one point of the cycle, and a metastable first stage of
+  the power-good synchronizer only as a late one. About 1,350 always-on data
+  flops turn unknown at a torn edge and are checked only through the ports,
+  counters and later traffic. The two clamps that time its faults (the
+  credit take and the release result) are fixed for 4 digest banks.
+- The faults run meets cuts that replaced 0 to 3 digests. A cut with 4
+  never occurs in release 1.4, because a piece whose 4 beats passed the tap
+  leaves whole. For the granules that may leave the window at a cut, the
+  reference model accepts a compare or an unchecked count, so counters 3
+  and 5 are tied exactly only in the directed case.
+- `make check-banks` runs only the cut-window part of the faults run at 2
+  and 8 banks. Its build uses the netlist cell models, with which the
+  `rst_n` edge part fails on every release, so that part runs at 4 banks
+  only, in sign-off's bench.
 - The chip-level check compares the views with a tolerance of 51 ps at SS and
   38 ps at FF (doc/integration.rst, section 10), and the hold of `apb_pready`
   is not compared there.
@@ -145,10 +165,10 @@ needs the Debian package rumur.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow stages, in `build/flow`; `make final` ends with the ECO stage (`make eco`, flow variant `eco`: Vt swaps in place), whose database and GDS are the block's |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, the SDC of each mode, and Liberty (supplies as pg_pins) and SPEF at the slow and fast corners (6.2 minutes at 8 threads in run P11) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min from a clean build in run P9; 3 h 04 min from a clean build in P17, with other work on the machine; 2 h 20 min from the global placement in P18) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) and the project's own checks, both view checks included (2 h 33 min from a clean build in run P9; 3 h 04 min from a clean build in P17, with other work on the machine; 2 h 20 min from the global placement in P18; in P19 the flow took 1 h 51 min from a clean build and the sign-off run 38 min) |
 | `make checks` | the own checks on the final database: scan flush, power cycle, four-state reset, clock tree at SS and FF, and the bench at 2, 4 and 8 digest banks (`make check-banks`) |
 | `make check-views` | the hand-off LEF and Liberty views read back |
-| `make check-macro-inputs` | hold at each macro's inputs at FF from the global route's and the ECO stage's logs, within 5 ps, after four cases in `tests/cases` (one pass, three fails); not part of `make signoff`, and fails on runs P11, P17 and P18 (pending) |
+| `make check-macro-inputs` | hold at each macro's inputs at FF from the global route's and the ECO stage's logs, within 5 ps, after four cases in `tests/cases` (one pass, three fails); not part of `make signoff`, and fails on runs P11, P17, P18 and P21 (pending) |
 | `make check-chip` | two Liberty models in a chip netlist against the block's sign-off port slacks at SS and FF (`CHECK_VIEWS`, `CHECK_SIGNOFF`), then with the corners swapped, which must fail |
 | `make model` | the Murphi models (outside CI) |
 | `make layer-rc LAYER_RC_RUN=Pn` | writes `flow/layer_rc.tcl` again from the routed build in `build/flow`: each net's global-route estimate against the extraction (`flow/net_rc.tcl`), then the fit of the fast corner's layer capacitances over the clock nets (`scripts/fit_layer_rc.py`); the committed file is from run P9 |
@@ -156,13 +176,13 @@ needs the Debian package rumur.
 
 `build/` should be a link to a folder outside the checkout (it is not
 committed); `make` rebuilds every result from committed files. `.ci/run`
-passed at commit ce519cc in 38 minutes on a clean clone under `env -i` with
+passed at commit b8bccfe in 28 minutes on a clean clone under `env -i` with
 only the system PATH and an empty HOME, with the flow on cores 8 to 11 at 4
-threads and the test on cores 12 to 14 while a layout run used cores 0 to
-11 (flow-ci 2,226 s; 1,245 s on an idle machine at baef561). It drew the
-three surviving mutants that doc/verification.rst lists for release 1.3;
-docutils came from apt, since the system Python refuses pip. The commits
-after ce519cc change only documents, run records and the pending list.
+threads and the test on cores 12 to 14 while the sign-off run of P21 used
+cores 0 to 11 (flow-ci 1,580 s; 1,245 s on an idle machine at baef561). It
+drew the three surviving mutants that doc/verification.rst lists; docutils
+came from apt, since the system Python refuses pip. The commits after
+b8bccfe change only documents, run records and the pending list.
 A detailed route of this design takes about 55 minutes and 32 GB at 8 threads (37 minutes
 at 12 threads, with the same result, in run P14); two do not fit side by side in 47 GB.
 With double spacing on every clock net it ran out of memory unfinished (run P15).
