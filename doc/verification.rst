@@ -487,7 +487,7 @@ case, so no test makes it. No code is excluded.
 ---------
 
 The sign-off tool builds the bench with Verilator and runs every entry of
-``design.json`` from the project root. The twelve runs take about 5 s together.
+``design.json`` from the project root. The twelve runs take about 8 s of simulation together.
 The ``test`` target of the Makefile runs the bench, the mutants and coverage
 as CI does.
 

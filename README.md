@@ -71,9 +71,9 @@ counted the release unit's credit take at the edge that captured it from the
 clamps, so a fall of `sw_pwr_good` just before that edge could return a
 credit twice or never (D15), and a flow command's free acted on the release
 result in the same way (D16). The merge now counts the take three edges
-later, the free waits for the confirmed result, and the fill count of the
-flow drops by the granules whose digests were replaced (Interface 3.3 and
-8.1, Specification 7.4). The faults run and `make check-banks` (2 and 8
+later, the free waits for the confirmed result, and the flow's fill count
+is lowered so that the granules whose digests were replaced leave the
+window (Interface 3.3 and 8.1, Specification 7.4). The faults run and `make check-banks` (2 and 8
 digest banks) fail on release 1.3 and pass on release 1.4 for D14, and the
 power-cycle netlist simulation, which now tears the captures from the clamps
 at a fault, does so for D15 and D16. Interface 3.5 now states the in-order
@@ -137,9 +137,9 @@ The known weaknesses are listed below.
   flops turn unknown at a torn edge and are checked only through the ports,
   counters and later traffic. The two clamps that time its faults (the
   credit take and the release result) are fixed for 4 digest banks.
-- The faults run meets cuts that replaced 0 to 3 digests. A cut with 4
-  never occurs in release 1.4, because a piece whose 4 beats passed the tap
-  leaves whole. For the granules that may leave the window at a cut, the
+- The faults run meets cuts that replaced 0 to 3 digests, but none that
+  replaced 4, because in its case a piece whose 4 beats have passed the tap
+  is whole and leaves. For the granules that may leave the window at a cut, the
   reference model accepts a compare or an unchecked count, so counters 3
   and 5 are tied exactly only in the directed case.
 - `make check-banks` runs only the cut-window part of the faults run at 2
