@@ -204,8 +204,8 @@ module egress_merge (
   // passed the digest tap. A piece that started inside a granule had its
   // bytes XORed into that granule's digest, where the sender's resend
   // would XOR them a second time. The cut piece's first beat is therefore
-  // sent to the tap once more, which cancels its share; later beats start
-  // at lane 0 and replace their digests, so a resend writes them again.
+  // sent to the tap once more, which cancels its share. Its later beats
+  // start at lane 0; cut_replaced below counts them.
   logic         cut_valid;
   logic [255:0] cut_data;
   logic [6:0]   cut_flow;

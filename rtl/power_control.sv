@@ -73,19 +73,48 @@ module power_control (
     .q   (sleep_req_sync)
   );
 
+  // The sequencer sees power-good low from the raw fall until it has
+  // reached OFF (fall_n below), so every fall that closed the clamps is
+  // handled as a loss of power, however short it was.
+  logic fall_n;
+  logic pwr_good_seen;
+
+  assign pwr_good_seen = sw_pwr_good & fall_n;
+
   sync_2ff u_pwr_good_sync (
     .clk (clk),
-    .d   (sw_pwr_good),
+    .d   (pwr_good_seen),
     .q   (pwr_good_sync)
   );
 
   // ------------------------------------------------------------ clamp enable
   // Raw power-good clamps at once on a fall that nobody asked for, before the
-  // sequencer has seen it. Scan mode opens the clamps, so shifted ones in
-  // clamp_enable_q never block the VDD_SW chains.
+  // sequencer has seen it. The fall also sets u_fall asynchronously, and
+  // u_fall holds the clamps closed after power-good rises again, until the
+  // sequencer has reached OFF. There clamp_enable_q is 1, and it stays 1
+  // through the 16 reset cycles of the next power-up, so the domain's
+  // outputs reach the core only after its reset, however short the fall.
+  // u_fall clears at the first edge in OFF after power-good has risen. Its
+  // output can then go metastable, but in OFF clamp_enable_q holds the
+  // clamps, and the synchronizer takes the rest. Scan mode opens the clamps,
+  // so shifted ones in clamp_enable_q never block the VDD_SW chains; u_fall
+  // is on no scan chain.
+  logic fall_next;
   logic clamp_enable;
 
-  assign clamp_enable = (clamp_enable_q | ~sw_pwr_good) & ~scan_mode;
+  assign fall_next = ~fall_n & ~rst & (state_q != OFF);
+
+  // The kit's scan flops have no set pin. SETN forces QN to 0.
+  (* keep, dont_touch = "true" *)
+  DFFASRHQNx1_ASAP7_75t_R u_fall (
+    .CLK    (clk),
+    .D      (fall_next),
+    .RESETN (1'b1),
+    .SETN   (sw_pwr_good),
+    .QN     (fall_n)
+  );
+
+  assign clamp_enable = (clamp_enable_q | ~fall_n | ~sw_pwr_good) & ~scan_mode;
 
   // The core's flops take the clamp state from the synchronized power-good
   // instead, because the raw one is asynchronous to clk. A fall just before
