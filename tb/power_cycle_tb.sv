@@ -113,6 +113,9 @@ module power_cycle_tb;
   localparam int          CREDIT_TAKE  = 358;
   localparam int          RELEASE_DONE = 423;
 
+  // The power-up holds the domain's reset this long before the clamps open
+  localparam int          RESET_CYCLES = 16;
+
   // ------------------------------------------------------------ results
   int    errors = 0;
   int    cycle = 0;
@@ -357,6 +360,8 @@ module power_cycle_tb;
   // used instead.
   bit                         check_ports = 0;
   bit                         check_domain = 0;
+  bit                         closed_watch = 0;
+  int                         rise_cycle = 0;
   logic [ALWAYS_ON_FLOPS-1:0] always_on_now;
   logic [CLAMPS-1:0]          clamps_now;
   int                         port_unknown = 0;
@@ -398,6 +403,18 @@ module power_cycle_tb;
                   in_ready, out_valid, out_data, out_flow, out_offset, out_length, out_last,
                   ev_valid, ev_flow, ev_code, ev_offset, apb_prdata, apb_pready, apb_pslverr,
                   sw_sleep_ack, scan_out, always_on_now);
+    end
+  end
+
+  // After a fall, the clamps stay closed until the power-up has held the
+  // domain's reset, whenever sw_pwr_good rose. Checked on every change of
+  // the enable, since a short opening can fall between two clock edges.
+  always @(`CLAMP_ENABLE_N) begin
+    if (closed_watch && `CLAMP_ENABLE_N !== 1'b0) begin
+      if (sw_pwr_good !== 1'b1 || cycle - rise_cycle < RESET_CYCLES)
+        fail($sformatf("clamp enable_n %b at %0.3f ns, %0d cycles after sw_pwr_good rose, before the domain reset",
+                       `CLAMP_ENABLE_N, $realtime, cycle - rise_cycle));
+      closed_watch = 0;
     end
   end
 
@@ -631,6 +648,7 @@ module power_cycle_tb;
       $display("POWER selftest: one clamp output forced unknown while the rail is off");
     end
     check_domain = 1;
+    closed_watch = 1;
   endtask
 
   // The releases also undo the selftest's force on its clamp, so it is
@@ -691,12 +709,17 @@ module power_cycle_tb;
     fail($sformatf("clamp %0d input was 1 in %0d of %0d cycles, fault not placed", index, seen, limit));
   endtask
 
+  task automatic rail_up();
+    sw_pwr_good = 1;
+    rise_cycle  = cycle;
+    if (!$test$plusargs("rail_kept")) rail_on();
+    if ($test$plusargs("broken_clamp")) release `BROKEN_CLAMP;
+  endtask
+
   task automatic rail_rise();
     @(negedge clk);
     #0.1;
-    sw_pwr_good = 1;
-    if (!$test$plusargs("rail_kept")) rail_on();
-    if ($test$plusargs("broken_clamp")) release `BROKEN_CLAMP;
+    rail_up();
   endtask
 
   // ------------------------------------------------------------ sequence
@@ -715,22 +738,30 @@ module power_cycle_tb;
     $display("POWER domain on at cycle %0d, %0d checked cycles", cycle, checked_cycles);
   endtask
 
-  // Fault at a credit take in mid-release
-  task automatic release_fault(input int flow, input int take, input bit late);
+  // Fault at a credit take in mid-release, in a flow whose next byte is
+  // base. A short fault raises sw_pwr_good again after 1.9 ns, before the
+  // edge after next, and the domain comes back unknown.
+  task automatic release_fault(input int flow, input logic [31:0] base, input int take, input bit late,
+                               input bit short);
     int          first_event;
     int          absent;
     int          left;
     logic [31:0] resumed;
 
     // 32 beats make eight pieces of four
-    send(flow, 256, 1024);
+    send(flow, base + 256, 1024);
     held++;
     repeat (80) @(posedge clk);
-    send(flow, 0, 256);
-    expect_segment(flow, 0, 256, 0);
-    for (int piece = 0; piece < 8; piece++) expect_piece(flow, 256 + 128 * piece, 128);
+    send(flow, base, 256);
+    expect_segment(flow, base, 256, 0);
+    for (int piece = 0; piece < 8; piece++) expect_piece(flow, base + 256 + 128 * piece, 128);
 
     fault_at_clamp(CREDIT_TAKE, take, late, 600);
+    if (short) begin
+      #1.9;
+      rail_up();
+      $display("POWER rail on again at cycle %0d, 1.9 ns after the fall", cycle);
+    end
     faults++;
     first_event = expect_event_count(4'd7, 7'd0);
     wait_ready(100, "after the fault");
@@ -740,24 +771,32 @@ module power_cycle_tb;
     // Pieces whose beats were not all taken cannot have left
     absent  = drop_absent(flow);
     left    = 8 - absent;
-    resumed = 256 + 128 * left;
+    resumed = base + 256 + 128 * left;
     lost   += absent;
     $display("POWER release of flow %0d cut: %0d pieces whole, %0d lost, event 7 counts %0d, expected offset %0d",
              flow, left, absent, event_seen[first_event], resumed);
     if (left > (take - 1) / 4) fail($sformatf("%0d pieces left whole, only %0d were read in full", left, (take - 1) / 4));
     if (event_seen[first_event] !== absent)
       fail($sformatf("event 7 counts %0d pieces, %0d did not leave", event_seen[first_event], absent));
-    repeat (30) @(posedge clk);
-    rail_back();
+    if (short) begin
+      wait_clamps_open(600);
+      check_domain = 0;
+      wait_ack(1'b0, 600);
+      $display("POWER domain on at cycle %0d, %0d checked cycles", cycle, checked_cycles);
+    end
+    else begin
+      repeat (30) @(posedge clk);
+      rail_back();
+    end
 
     // The resend overlaps up to the expected offset and forwards the rest
-    send(flow, 256, 1024);
+    send(flow, base + 256, 1024);
     overlap_beats += 32;
-    bytes_below   += resumed - 256;
-    if (resumed < 1280) expect_segment(flow, resumed, 1280 - resumed, 0);
-    send(flow, 1280, 64);
-    expect_segment(flow, 1280, 64, 0);
-    hold_and_release(flow, 1344, 64, 96);
+    bytes_below   += resumed - base - 256;
+    if (resumed < base + 1280) expect_segment(flow, resumed, base + 1280 - resumed, 0);
+    send(flow, base + 1280, 64);
+    expect_segment(flow, base + 1280, 64, 0);
+    hold_and_release(flow, base + 1344, 64, 96);
     held++;
     repeat (40) @(posedge clk);
   endtask
@@ -914,10 +953,14 @@ module power_cycle_tb;
     // Torn captures at the clamps
     if (CLAMPS != CLAMPS_AT_4) fail($sformatf("%0d clamps, the torn captures assume %0d", CLAMPS, CLAMPS_AT_4));
     window = 0;
-    release_fault(12, 10, 0);
-    release_fault(14, 17, 1);
+    release_fault(12, 0, 10, 0, 0);
+    release_fault(14, 0, 17, 1, 0);
     command_fault(13, 0);
     command_fault(15, 1);
+
+    // Falls of 1.9 ns that end before the sequencer has seen them
+    release_fault(0, 0, 6, 0, 1);
+    release_fault(1, 192, 13, 1, 1);
 
     // Credits after the faults, with a release of four pieces
     send(6, 256, 512);
