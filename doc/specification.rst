@@ -425,10 +425,17 @@ The controls from u_power to the ordering core are listed below.
    sw_clk_en      level  enable of the domain's clock gate
    ============== ====== ===================================================
 
-The clamp enable is the OR of the sequencer's flop ``clamp_enable_q``, which
-resets to clamped, and the inverted raw ``sw_pwr_good``. A fall of power-good
-that was not requested therefore clamps at once, before the synchronizer has
-seen it. While ``scan_mode`` is 1 the clamp enable is forced off.
+The clamp enable is the OR of three terms: the sequencer's flop
+``clamp_enable_q``, which resets to clamped, the inverted raw ``sw_pwr_good``,
+and the flop u_fall, which a fall of power-good sets through its asynchronous
+set (DFFASRHQNx1, on no scan chain). A fall of power-good that was not
+requested therefore clamps at once, before the synchronizer has seen it, and
+the clamps stay closed when power-good rises again. u_fall clears at the first
+edge with the sequencer in OFF, where ``clamp_enable_q`` holds the clamps
+until the next power-up has reset the domain (section 7.3). The power-good
+synchronizer samples ``sw_pwr_good`` AND NOT u_fall, so the sequencer sees
+every fall that set u_fall, however short. While ``scan_mode`` is 1 the clamp
+enable is forced off.
 
 7.2 Power-down
 ~~~~~~~~~~~~~~
@@ -468,7 +475,7 @@ section 4).
 ~~~~~~~~~~~~~~~
 
 If ``sw_pwr_good`` falls while no power-down was requested, the clamps close at
-once through the raw power-good term. The sequencer then ends any release,
+once through the raw power-good term and u_fall (section 7.1). The sequencer then ends any release,
 counts the held pieces as lost (counter 10), counts the fault (counter 12),
 sends event 7 and raises ``in_ready`` again. The domain powers up by section
 7.3 once power-good is back.
@@ -484,9 +491,11 @@ while the synchronized clamp is low. Released beats take one more register
 stage in the egress merge for this, hold answers two stages, release credit
 takes three stages, and release results and freed pieces are held aside for
 three edges. A flow command's free waits for the same confirmed release
-result as a release. A fall of any length
-of at least 2 cycles, even one that ends before the sequencer has seen it, is
-then handled as a longer one. Holds still unanswered when the clamp is seen are
+result as a release. A fall of at least 2 cycles that ends before the
+sequencer has seen it is handled as a longer one, because u_fall keeps the
+clamps closed and the synchronizer's input low until the sequencer is in OFF.
+Nothing from the domain reaches the core before the next power-up has reset
+it. Holds still unanswered when the clamp is seen are
 dropped one a cycle, each with event 5, and a piece counts as held only when
 its answer is applied.
 

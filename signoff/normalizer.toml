@@ -98,18 +98,21 @@ from   = ["sw_sleep_req"]
 to     = ["u_power.u_sleep_req_sync.u_first"]
 reason = "the chip's power controller drives the sleep request on its own clock"
 
+# u_fall, which a fall of power-good sets, keeps the synchronizer's input low
+# until the sequencer has reached OFF.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["sw_pwr_good"]
-to     = ["u_power.u_pwr_good_sync.u_first"]
-reason = "the power-good input comes from the off-chip switch"
+scheme   = "synchroniser"
+from     = ["sw_pwr_good"]
+to       = ["u_power.u_pwr_good_sync.u_first"]
+gated_by = ["u_power.u_fall"]
+reason   = "the power-good input comes from the off-chip switch"
 
 # The raw power-good also closes the clamps at once, so that a rail that
 # falls without a request sends no unknown value into VDD logic.
 [[crossing]]
 scheme = "other"
 from   = ["sw_pwr_good"]
-reason = "an unrequested fall of power-good forces every clamped output of the switched domain to 0 at once, so a capture of those outputs can be torn at any of the three clk edges before the two-flop synchronized copy is seen. The core acts on such a capture only three edges after it, and only while the synchronized clamp is low. Released beats take one more register stage and are dropped at the merge's S5, release credit takes pass three stages before the merge counts them, hold answers pass two stages before they are applied, and release results, including the one that ends a flow command's free, and freed pieces wait three cycles behind their strobes."
+reason = "an unrequested fall of power-good forces every clamped output of the switched domain to 0 at once and sets u_power.u_fall through its asynchronous set. u_fall holds the clamps closed after power-good rises again, until the sequencer is in OFF, where its own clamp flop holds them through the next power-up's reset, so a fall of any length lets nothing from the domain into the core before the domain is reset. u_fall clears at an edge in OFF, where a metastable output reaches only the clamp enable, held by the clamp flop, and the synchronizer. A capture of the clamped outputs can be torn at any of the three clk edges before the two-flop synchronized copy is seen. The core acts on such a capture only three edges after it, and only while the synchronized clamp is low. Released beats take one more register stage and are dropped at the merge's S5, release credit takes pass three stages before the merge counts them, hold answers pass two stages before they are applied, and release results, including the one that ends a flow command's free, and freed pieces wait three cycles behind their strobes."
 
 [[crossing]]
 scheme = "synchroniser"
