@@ -184,35 +184,50 @@ A beat of an in order segment that is transferred on ingress at edge n is on
 ``out_*`` after edge n + 6 at the latest when egress is ready, no release or flow
 command is in progress, no hold of its flow is unanswered and no beat waits
 ahead of it in the 8-beat skid buffer. The skid buffer takes the beats that
-arrive after ``in_ready`` falls, and beats can also wait in it while
-``in_ready`` stays high. The cases below add to that bound.
+arrive after ``in_ready`` falls. While ``in_ready`` stays high and egress is
+ready, beats wait in it only in the cases of the table below.
+
+The cases of the table add to that bound as follows. Taken in the order of
+transfer, the bound of a beat is the latest of edge n + 6, the bound of the beat
+ahead of it plus the clocks that the first two rows give for that beat, and for
+the first beat of a segment the bound that the third row gives. The fourth and
+fifth rows add clocks to that, and the last three rows give waits without a
+figure. A beat that waits therefore holds back every beat behind it until the
+input pauses. The beats of early segments count like forwarded ones, with the
+edge after which they would be on ``out_*`` as their bound. In the table, h is
+the edge at which the last beat of an early segment (a hold) was transferred.
 
 .. table:: Additions to the in-order latency
 
-   ======================================== =====================================================
-   Case                                     Addition
-   ======================================== =====================================================
-   beat waiting ahead in the skid buffer    one clock for each beat
-   one-beat segment of another flow ahead   two clocks for each segment
-   unanswered hold of the beat's flow       the segment's first beat waits for the hold's answer
-                                            and is on ``out_*`` after edge h + 15 at the latest,
-                                            where h is the edge at which the hold's last beat
-                                            was transferred and that beat did not wait itself.
-                                            The beats behind it wait too, and early segments of
-                                            one flow back to back each wait for the answer to
-                                            the one before.
-   flow command                             beats transferred before ``in_ready`` falls for the
-                                            command wait until the command is done
-   release                                  beats wait in the skid buffer until the release has
-                                            written the flow's context, and released beats leave
-                                            first (section 4)
-   digest bank collision at                 clocks until the input pauses
-   ``DIGEST_BANKS`` = 2
-   ======================================== =====================================================
+   ==================================================== =====================================================
+   Case                                                 Addition
+   ==================================================== =====================================================
+   beat waiting ahead in the skid buffer                one clock for each beat
+   one-beat segment ahead, of any flow                  two clocks for each segment
+   unanswered hold of the beat's flow                   the segment's first beat waits for the hold's answer
+                                                        and is on ``out_*`` at the latest 10 clocks after the
+                                                        bound of the hold's last beat: after edge h + 16
+                                                        when that beat did not wait. Early segments of one
+                                                        flow back to back each wait in this way for the
+                                                        answer to the one before, so each adds up to 10
+                                                        clocks again.
+   answer to a hold of another flow                     one clock for each hold, to the first later segment
+                                                        of another flow whose first beat has a bound of
+                                                        h + 14 or later, counting this row for the holds
+                                                        before
+   early segment right behind a one-beat early segment  two clocks for its first beat, on top of the two
+                                                        clocks of the one-beat segment ahead
+   flow command                                         beats transferred before ``in_ready`` falls for the
+                                                        command wait until the command is done
+   release                                              beats wait in the skid buffer until the release has
+                                                        written the flow's context, and released beats leave
+                                                        first (section 4)
+   digest bank collision at ``DIGEST_BANKS`` = 2        clocks until the input pauses
+   ==================================================== =====================================================
 
 In-order and overlapping segments of two beats or more are accepted at one beat
-per clock. One-beat segments of different flows and releases lower
-``in_ready`` for some cycles.
+per clock. One-beat segments of any flow and releases lower ``in_ready`` for
+some cycles, and so do the waits of the table once the skid buffer is full.
 
 4 Ordering rules
 ----------------
@@ -271,6 +286,8 @@ address or resource.
 
 An event is sent for each drop. The queue holds 4 events and never stalls
 the data path: an event that finds it full is lost and counted on counter 11.
+A segment that mismatches in several granules sends an event 1 for each of
+them, and these events may leave in any order of their granules.
 
 .. table:: Event codes
 
