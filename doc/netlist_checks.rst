@@ -102,7 +102,7 @@ break, and a few directed segments, through the power cycles below. Payload
 bytes are a fixed function of flow and offset.
 
 The phases of the run are listed below. Cycles are those of the run on the
-synthesized netlist.
+placed database of run P22.
 
 .. table:: Phases
 
@@ -121,16 +121,21 @@ synthesized netlist.
                                            gap fill, flow 9 from 0 forwards whole
    1143  rail off, ``sw_sleep_req`` low    power fault: flow 10's piece is lost (counter 10,
                                            counter 12, event 7), one early segment dropped
-   1368  domain on                         flow 10 forwards, flow 11 holds and is released
-   1655  fault at a credit take            flow 12's release of eight pieces is cut at the
+   1369  domain on                         flow 10 forwards, flow 11 holds and is released
+   1660  fault at a credit take            flow 12's release of eight pieces is cut at the
                                            10th credit take (clamp 358), early synchronizer
-   1993  fault at a credit take            flow 14's release is cut at the 17th credit take,
+   2000  fault at a credit take            flow 14's release is cut at the 17th credit take,
                                            late synchronizer
-   2395  fault at release done             the flow command on flow 13 frees three pieces,
+   2410  fault at release done             the flow command on flow 13 frees three pieces,
                                            the rail falls at its release-done strobe (clamp
                                            423), early synchronizer
-   2841  fault at release done             as at 2395 on flow 15, late synchronizer
-   3143  ``out_ready`` toggles             800 cycles in runs of up to 24 cycles low, flow 6
+   2861  fault at release done             as at 2410 on flow 15, late synchronizer
+   3218  short fault at a credit take      flow 0's release is cut at the 6th credit take,
+                                           early synchronizer, and ``sw_pwr_good`` rises
+                                           1.9 ns after its fall
+   3501  short fault at a credit take      as at 3218 on flow 1 (from offset 192) at the
+                                           13th credit take, late synchronizer
+   3708  ``out_ready`` toggles             800 cycles in runs of up to 24 cycles low, flow 6
                                            releases four pieces
    ===== ================================= ===================================================
 
@@ -145,6 +150,10 @@ The run checks the following:
   valid,
 - every clamp output is 0 while the clamps are closed, and the clamps are
   closed while the rail is off,
+- after every fall of the rail, the clamp enable opens only once
+  ``sw_pwr_good`` has been high for 16 cycles, the power-up's domain reset.
+  This is checked on every change of the enable, so an opening between two
+  clock edges is caught too,
 - every egress segment is the next one expected of its flow, with its data,
   zero lanes and ``out_last``,
 - the longest pause of egress with segments outstanding is at most 16 cycles
@@ -179,8 +188,12 @@ falls and tears nothing. Both runs of the trace comparison tear alike, because
 the tear comes from the clamp enable and not from the rail, so a trace
 difference still means that the unpowered domain reached the core.
 
-Four faults are placed on a clamp's data input, as listed in the phases. After
-each, the rail returns as in the first fault, and the run checks the
+Six faults are placed on a clamp's data input, as listed in the phases. After
+the first four, the rail returns as in the first fault. The last two are
+short faults: the rail returns 1.9 ns after it fell, before edge k + 2 and
+before the sequencer has seen the fall, with the domain's state unknown, so
+the clamps must hold until the power-up. 1.9 ns is the shortest fall that the
+Interface document allows (section 8). After each fault the run checks the
 following:
 
 - each released piece leaves whole or not at all, no piece follows one that

@@ -252,8 +252,8 @@ The context is read once per segment, at its first beat, and written back once,
 at its end, through a write-back queue of 4 entries that drains in cycles
 without a read. A segment of two beats or more therefore needs no more port
 cycles than beats, and keeps one beat per clock. A one-beat segment needs two
-port cycles, so a run of one-beat segments of different flows at one a clock
-fills the queue and lowers ``in_ready``. Each such segment takes at least 3.5
+port cycles, so a run of one-beat segments at one a clock, of one flow or of
+many, fills the queue and lowers ``in_ready``. Each such segment takes at least 3.5
 clocks of line time (section 2.1), so the port keeps up with the line on
 average, and the queue absorbs the bursts.
 
