@@ -31,15 +31,15 @@ create_power_domain PD_SW  -elements {u_switched} -supply {primary SS_SW}
 
 # ------------------------------------------------------------------ isolation
 # Every output of u_switched passes an AND2x2 clamp in u_clamp, on VDD next
-# to the region's boundary. The clamp enable (u_power/sw_clamp) is high while
+# to the region's boundary. The clamp enable (u_power/sw_clamp_n) is low while
 # VDD_SW is off or going off, and forces each clamped output to 0.
 set_isolation iso_sw_outputs \
   -domain PD_SW \
   -applies_to outputs \
   -isolation_supply SS_AON \
   -clamp_value 0 \
-  -isolation_signal u_power/sw_clamp \
-  -isolation_sense high \
+  -isolation_signal u_power/sw_clamp_n \
+  -isolation_sense low \
   -location parent \
   -name_prefix u_clamp
 

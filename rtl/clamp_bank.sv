@@ -5,14 +5,10 @@
 module clamp_bank #(
   parameter int WIDTH = 1
 ) (
-  input  logic             clamp,
+  input  logic             enable_n,
   input  logic [WIDTH-1:0] raw,
   output logic [WIDTH-1:0] clamped
 );
-
-  logic enable_n;
-
-  assign enable_n = ~clamp;
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
     clamp_and u_clamp (

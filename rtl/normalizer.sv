@@ -140,7 +140,7 @@ module normalizer #(
 
   // power control
   logic         sw_hold_stop;
-  logic         sw_clamp;
+  logic         sw_clamp_n;
   logic         sw_clamp_sync;
   logic         sw_list_clear;
   logic         sw_rst;
@@ -538,9 +538,9 @@ module normalizer #(
   clamp_bank #(
     .WIDTH (SWITCHED_WIDTH)
   ) u_clamp (
-    .clamp   (sw_clamp),
-    .raw     (switched_raw),
-    .clamped (switched_clamped)
+    .enable_n (sw_clamp_n),
+    .raw      (switched_raw),
+    .clamped  (switched_clamped)
   );
 
   assign {
@@ -568,7 +568,7 @@ module normalizer #(
     .sw_pwr_good    (sw_pwr_good),
     .sw_sleep_ack   (sw_sleep_ack),
     .sw_hold_stop   (sw_hold_stop),
-    .sw_clamp       (sw_clamp),
+    .sw_clamp_n     (sw_clamp_n),
     .sw_clamp_sync  (sw_clamp_sync),
     .sw_list_clear  (sw_list_clear),
     .sw_rst         (sw_rst),

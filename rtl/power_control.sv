@@ -12,7 +12,7 @@ module power_control (
   output logic        sw_sleep_ack,
 
   output logic        sw_hold_stop,
-  output logic        sw_clamp,
+  output logic        sw_clamp_n,
   output logic        sw_clamp_sync,
   output logic        sw_list_clear,
   output logic        sw_rst,
@@ -100,9 +100,11 @@ module power_control (
   // so shifted ones in clamp_enable_q never block the VDD_SW chains; u_fall
   // is on no scan chain.
   logic fall_next;
-  logic clamp_enable;
+  logic open_ready;
+  logic clamp_open;
 
-  assign fall_next = ~fall_n & ~rst & (state_q != OFF);
+  assign fall_next  = ~fall_n & ~rst & (state_q != OFF);
+  assign open_ready = ~clamp_enable_q & fall_n;
 
   // The kit's scan flops have no set pin. SETN forces QN to 0.
   (* keep, dont_touch = "true" *)
@@ -114,7 +116,17 @@ module power_control (
     .QN     (fall_n)
   );
 
-  assign clamp_enable = (clamp_enable_q | ~fall_n | ~sw_pwr_good) & ~scan_mode;
+  // Raw power-good enters the last gate ahead of the clamps' buffer tree.
+  // Its path through the tree to the scan_out clamps has one period less
+  // the port's output budget, and synthesis would otherwise share the
+  // synchronizer's AND with it.
+  (* keep, dont_touch = "true" *)
+  AO21x2_ASAP7_75t_R u_clamp_open (
+    .A1 (open_ready),
+    .A2 (sw_pwr_good),
+    .B  (scan_mode),
+    .Y  (clamp_open)
+  );
 
   // The core's flops take the clamp state from the synchronized power-good
   // instead, because the raw one is asynchronous to clk. A fall just before
@@ -278,7 +290,7 @@ module power_control (
   // ------------------------------------------------------------ outputs
   assign sw_sleep_ack  = sleep_ack_q;
   assign sw_hold_stop  = hold_stop_q;
-  assign sw_clamp      = clamp_enable;
+  assign sw_clamp_n    = clamp_open;
   assign sw_clamp_sync = clamp_state;
   assign sw_list_clear = list_clear_q;
   assign sw_rst        = sw_rst_q;
