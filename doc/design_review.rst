@@ -328,7 +328,28 @@ the power-cycle simulation do so for D15 and D16.
         the strobe at different edges.
    ==== ==================================== ========================================= =====================
 
-5 Coverage
+5 Fault at a short power fault of release 1.4
+---------------------------------------------
+
+Simulation of release 1.4 at its ports found the fault below. Release 1.5
+fixes it at its cause.
+
+.. table:: Fault at a short power fault
+
+   ==== ==================================== ========================================= =====================
+   ID   Failing case                         Fix                                       Covered by
+   ==== ==================================== ========================================= =====================
+   D17  ``sw_pwr_good`` falls just before    The fall sets u_fall asynchronously.      ``make
+        edge k for 2 cycles, and rises       u_fall holds the clamps closed, and the   check-power-cycle``
+        before edge k + 2, before the        synchronizer's input low, until the       (short faults),
+        sequencer has set its clamp flop.    sequencer is in OFF, whose clamp flop     ``+test=faults``
+        The clamps open for up to a cycle    then holds the clamps through the next    (edge faults)
+        while the domain is unreset, so a    power-up's reset (Specification, 7.1).
+        credit take or unknown values reach
+        the core.
+   ==== ==================================== ========================================= =====================
+
+6 Coverage
 ----------
 
 The names with ``+test`` are runs of the testbench, which are described in the

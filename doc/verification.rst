@@ -126,7 +126,10 @@ simulated time.
                            release while ``out_ready`` is low, and C12
                            (faults at eight points of a five-piece release,
                            each followed by the sender's resend)
-   ``+test=faults``        short power faults at 40 points of a release, a
+   ``+test=faults``        short power faults at 40 points of a release,
+                           falls of 1.9 ns just before an edge at 24 points
+                           of a release with another flow's segments
+                           waiting (edge faults), a
                            fault while an early segment is written, the
                            sleep handshake under back-to-back early
                            segments, faults at 17 points of a release from a

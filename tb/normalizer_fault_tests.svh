@@ -42,8 +42,12 @@
   // the release, and sw_pwr_good falls for 2 to 3.2 clock periods at a time
   // that steps by 11/8 of a period from case to case, from before the first
   // piece leaves into the last one. The 40 cases give every pair of eight
-  // phases and five levels once.
-  task automatic short_faults();
+  // phases and five levels once. With at_edge, sw_pwr_good instead falls
+  // 0.1 ns before an edge, one clock later from case to case, and rises
+  // 1.9 ns later, before the edge after next: the 24 cases step through the
+  // release with the shortest fall that ends before the sequencer sees it,
+  // and in-order segments of another flow wait behind the release.
+  task automatic short_faults(bit at_edge);
     int        flow;
     int        other;
     bit [31:0] hold_starts [4]  = '{'h297, 'h32B, 'h33F, 'h38F};
@@ -52,13 +56,17 @@
     int        piece_lengths [8] = '{105, 43, 20, 80, 113, 128, 128, 96};
     int        whole_count [9];
     int        fault_counters [$];
+    int        cases;
+    string     name;
+    cases          = at_edge ? 24 : 40;
+    name           = at_edge ? "edge fault" : "short fault";
     flow           = 127;
     other          = 126;
     fault_counters = '{CNT_RELEASED_BEATS, CNT_PIECES_LOST, CNT_POWER_FAULTS};
     foreach (whole_count[i]) whole_count[i] = 0;
     clear_counters();
 
-    for (int index = 0; index < 40; index++) begin
+    for (int index = 0; index < cases; index++) begin
       bit [31:0] base;
       bit [31:0] resume;
       bit [31:0] starts [$];
@@ -71,9 +79,15 @@
       longint    count;
       real       fall_delay;
       real       level;
-      section    = $sformatf("short fault %0d", index);
-      fall_delay = (10.0 + 1.375 * index) * period_ns;
-      level      = (2.0 + 0.3 * (index % 5)) * period_ns;
+      section = $sformatf("%s %0d", name, index);
+      if (at_edge) begin
+        fall_delay = (8.0 + index) * period_ns - 0.1;
+        level      = 1.9;
+      end
+      else begin
+        fall_delay = (10.0 + 1.375 * index) * period_ns;
+        level      = (2.0 + 0.3 * (index % 5)) * period_ns;
+      end
 
       // gap up to base + 0x230, eight pieces held behind it
       base = granule_base(model.expected[flow]);
@@ -88,6 +102,7 @@
       // gap fill, then the fault timed from the edge of its first beat
       count = segments_sent;
       send(flow, base + 'h230, 103);
+      if (at_edge) send_up_to(other, model.expected[other] + 1024, 2);
       wait_accepted(count + 1);
       #(fall_delay);
       ack_expect  = 2;
@@ -148,15 +163,15 @@
       full_rate_latency(flow, other);
     end
 
-    section = "short faults";
+    section = $sformatf("%ss", name);
     note($sformatf("pieces whole per fault: %0d %0d %0d %0d %0d %0d %0d %0d %0d (0 to 8)",
                    whole_count[0], whole_count[1], whole_count[2], whole_count[3], whole_count[4],
                    whole_count[5], whole_count[6], whole_count[7], whole_count[8]));
-    if (whole_count[0] + whole_count[8] == 40) fail("no fault fell inside a release");
+    if (whole_count[0] + whole_count[8] == cases) fail("no fault fell inside a release");
     check_counters(section);
 
     // random traffic with holds and releases after the faults
-    section = "after short faults";
+    section = $sformatf("after %ss", name);
     set_traffic_default();
     traffic.flow_lo = 64;
     traffic.flow_hi = 127;
@@ -578,7 +593,8 @@
   endfunction
 
   task automatic test_faults();
-    if (fault_wanted("short"))      short_faults();
+    if (fault_wanted("short"))      short_faults(0);
+    if (fault_wanted("short_edge")) short_faults(1);
     if (fault_wanted("hold"))       fault_in_hold();
     if (fault_wanted("sleep"))      sleep_under_early_stream();
     if (fault_wanted("window_cut")) window_cut_faults();
