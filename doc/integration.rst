@@ -203,8 +203,8 @@ listed below.
    ======== ================= ========== ====================================
 
 The block contains no power switch. Isolation is done by its own AND-gate
-clamps (u_clamp) on PD_AON, whose enable is ``u_power/sw_clamp``, so an output
-of PD_SW reads 0 while clamped. Both domains run at the same voltage, so there
+clamps (u_clamp) on PD_AON, whose active-low enable is ``u_power/sw_clamp_n``,
+so an output of PD_SW reads 0 while clamped. Both domains run at the same voltage, so there
 are no level shifters. The block's power states are FULL (both domains on) and
 DROP_GAPS (PD_SW off).
 

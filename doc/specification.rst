@@ -418,8 +418,8 @@ The controls from u_power to the ordering core are listed below.
    Signal         Kind   Meaning
    ============== ====== ===================================================
    sw_hold_stop   level  take no new piece and start no new release
-   sw_clamp       level  clamp enable, the early segments are dropped
-                         (event 5)
+   sw_clamp_n     level  clamp enable, active low at the clamps, the early
+                         segments are dropped (event 5)
    sw_list_clear  pulse  clear the list-valid vector
    sw_rst         level  synchronous reset of the switched domain
    sw_clk_en      level  enable of the domain's clock gate
@@ -428,7 +428,10 @@ The controls from u_power to the ordering core are listed below.
 The clamp enable is the OR of three terms: the sequencer's flop
 ``clamp_enable_q``, which resets to clamped, the inverted raw ``sw_pwr_good``,
 and the flop u_fall, which a fall of power-good sets through its asynchronous
-set (DFFASRHQNx1, on no scan chain). A fall of power-good that was not
+set (DFFASRHQNx1, on no scan chain). The clamps take it active low from one
+kept AO21x2 (u_clamp_open), with the raw ``sw_pwr_good`` on the gate's last
+input, so that its path through the clamps' buffer tree to the ``scan_out``
+clamps fits one period less the port's output budget. A fall of power-good that was not
 requested therefore clamps at once, before the synchronizer has seen it, and
 the clamps stay closed when power-good rises again. u_fall clears at the first
 edge with the sequencer in OFF, where ``clamp_enable_q`` holds the clamps
