@@ -781,19 +781,13 @@ clock tree, hold buffers and repair add about 8% of cell area after the
 floorplan (run P4), which the utilization above does not count. The
 utilization at the floorplan is 0.8 points above the specified 54%.
 
-The frozen RTL was changed three times. The first change, for a power fault in
-mid-release (section 7.4, design review case C12), is that the egress merge sends a cut piece's
-first beat to the digest tap again, and returns the credits of release beats
-that the clamps removed. It adds a 296-bit register, an eight-way read of the
-egress buffer's entries and their control to the egress merge, 6,018 cells by
-synthesis (87,004 against 80,986, run P9). The second, release 1.3, repairs
-faults at the ports (design review, section 3). Its release stage in the egress merge, the
-hold answer stages and the holds in flight bring synthesis to 90,191 cells
-(run P17). The third, release 1.4, stages the release credit take and
-shortens a flow's window after a cut piece (section 7.4), at 90,154 cells
-(run P19). The outline stays as listed, and the utilization at global
-placement is 56.5% (12,083 um2 of cells with taps in run P19), 2.5 points
-above the specified 54%.
+The RTL of release 1.5 synthesizes to 90,175 cells, against 80,967 at the
+freeze. The difference is the power-fault handling of section 7.4 in the
+egress merge (the cut piece's digest undo, the release stage and the staged
+credit take), the hold answer stages and the holds in flight of the
+classifier. The outline stays as listed. At global placement the cells with
+taps take 12,068 um2, and the utilization is 56.5%, 2.5 points above the
+specified 54% (run P23).
 
 11.5 Pins
 ~~~~~~~~~
