@@ -76,7 +76,7 @@ The port budgets count from the block's mean clock arrival over its
 registers, so the registers at the other end of each stream must be clocked at
 that time. The chip's tree must therefore deliver ``clk`` and ``pclk`` to the
 block's pins earlier than to those registers by the arrivals listed below
-(sign-off of run P21, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
+(sign-off of run P23, with a BUFx4_ASAP7_75t_R driving the pin). The Liberty
 views give the spread of the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -85,12 +85,12 @@ views give the spread of the tree as ``min_clock_tree_path`` and
    ====== ======== ========
    Clock  SS       FF
    ====== ======== ========
-   clk    350.8 ps 208.2 ps
-   pclk   77.6 ps  45.3 ps
+   clk    347.0 ps 206.3 ps
+   pclk   78.5 ps  46.1 ps
    ====== ======== ========
 
 The ingress and egress port flops lie within 30 ps of the mean over the port
-flops alone, which is 374.0 ps at SS and 224.8 ps at FF (run P21).
+flops alone, which is 371.1 ps at SS and 223.1 ps at FF (run P23).
 
 4 Power controller
 ------------------
@@ -115,7 +115,9 @@ up by itself.
 
 ``sw_pwr_good`` must be glitch-free, and must fall before VDD_SW leaves its
 operating range. It also drives the clamps directly, so a fall that was not
-requested clamps the domain at once and is counted as a power fault.
+requested clamps the domain at once and is counted as a power fault. The
+clamps then stay closed, however soon power-good rises again, until the
+power-up that follows has reset the domain.
 ``sw_sleep_ack`` comes from a flop on ``clk`` and must be synchronized by the
 controller. VDD_SW must be on during scan and memory BIST.
 
@@ -233,7 +235,7 @@ The block has 16 scan chains, stitched in the layout. They shift at 10 ns with
    scan_in[15]     scan_out[15]    pclk    VDD
    =============== =============== ======= ========
 
-The chains of run P21 hold 994 or 995 flops each on ``clk`` and VDD, 645, 645 and
+The chains of run P23 hold 994 or 995 flops each on ``clk`` and VDD, 645, 645 and
 646 on VDD_SW, and 81 on ``pclk``. Scan is entered with ``scan_mode`` at 1 and
 VDD_SW on, and shift with ``scan_en`` at 1, both clocks at 10 ns. The scan flops have only an inverted output, so data may come out
 inverted, depending on the number of flops in a chain. While ``scan_mode`` is 1
@@ -339,42 +341,42 @@ The tolerance is 51 ps at SS and 38 ps at FF, made up as follows:
   distributed net at sign-off, and the model's arcs assume edges of zero slew
   at its pins.
 
-The figures of run P21, the run of record (commit b8bccfe, release 1.4), are listed below.
+The figures of run P23, the run of record (release 1.5), are listed below.
 Its ``make signoff`` wrote the views and ran this check on them. Each row gives the worst slack of the group at sign-off and in
 the chip netlist, and the range of the differences over its ports.
 
-.. table:: Chip-level port slacks, run P21 (ps)
+.. table:: Chip-level port slacks, run P23 (ps)
 
    =================== ===== ======== ======== =============== ======== ======== ===============
    Ports               Check SS       SS       SS difference   FF       FF       FF difference
                              sign-off chip                     sign-off chip
    =================== ===== ======== ======== =============== ======== ======== ===============
-   in_* inputs         setup     41.1     73.3  +28.4 to +34.2    171.7    193.1  +19.4 to +22.1
-   in_* inputs         hold      66.0     96.1  +26.9 to +33.4     14.7     28.4  +12.7 to +15.6
-   in_ready            setup    152.4    120.8           -31.6    226.5    203.1           -23.4
-   in_ready            hold     110.1     81.3           -28.9     55.0     40.6           -14.4
-   out_*, ev_* outputs setup    164.6    133.9  -32.1 to -28.5    320.3    296.6  -23.9 to -17.4
-   out_*, ev_* outputs hold      98.0     69.7  -31.5 to -25.6     46.7     32.5  -18.5 to -12.2
-   out_ready, ev_ready setup     15.7     55.1  +36.0 to +39.4    191.1    220.8  +24.6 to +29.8
-   out_ready, ev_ready hold      89.7    124.2   -0.8 to +35.6     49.8     44.7   -5.2 to +19.0
-   apb_* inputs        setup   5497.2   5522.9   -1.9 to +25.8   5717.5   5732.3  -13.1 to +14.8
-   apb_* inputs        hold      36.5     49.2  +10.0 to +14.1     10.7     16.2    +5.3 to +6.8
-   apb_* outputs       setup   5670.2   5669.1    -1.5 to -0.5   5823.6   5821.3    -2.7 to -1.7
-   apb_* outputs       hold     103.7     95.3    -8.5 to -7.4     49.8     45.4    -4.5 to -3.5
+   in_* inputs         setup     30.2     64.5  +28.5 to +34.7    171.4    193.4  +19.5 to +23.2
+   in_* inputs         hold      60.7     91.2  +27.7 to +35.2     10.6     24.2  +12.7 to +16.6
+   in_ready            setup    149.4    117.9           -31.5    223.0    199.7           -23.3
+   in_ready            hold     112.5     85.0           -27.5     57.6     44.1           -13.5
+   out_*, ev_* outputs setup    189.5    157.7  -32.0 to -25.6    321.9    298.2  -23.8 to -14.2
+   out_*, ev_* outputs hold      86.8     58.1  -30.9 to -26.5     42.1     27.7  -19.7 to -12.5
+   out_ready, ev_ready setup     13.5     54.1  +35.4 to +40.6    144.0    175.4  +23.3 to +31.4
+   out_ready, ev_ready hold     115.2    126.6  +11.4 to +18.3     49.5     64.2   +2.2 to +15.4
+   apb_* inputs        setup   5466.0   5493.3  +25.2 to +27.3   5709.6   5724.9  +14.3 to +15.2
+   apb_* inputs        hold      36.0     48.6  +10.8 to +14.6     10.0     15.7    +5.5 to +7.0
+   apb_* outputs       setup   5742.9   5741.1    -1.8 to -0.9   5866.2   5863.4    -2.9 to -2.1
+   apb_* outputs       hold     102.4     94.7    -8.4 to -7.2     49.7     46.0    -4.3 to -3.6
    =================== ===== ======== ======== =============== ======== ======== ===============
 
-Of the 754 budgeted ports, 1,457 setup and hold checks are compared at each
+Of the 754 budgeted ports, 1,456 setup and hold checks are compared at each
 corner. An input has a sign-off figure only where it starts the worst path at
-some register, which holds for two APB inputs in setup. The largest
-differences are +39.4 ps at SS and +29.8 ps at FF, both at ``out_ready``
-setup (run P18: +40.2 and +28.6 ps). The check takes 2 s and ``make views``
-5.5 minutes at 12 threads (run P21).
+some register. The largest
+differences are +40.6 ps at SS and +31.4 ps at FF, both at ``out_ready``
+setup (run P21: +39.4 and +29.8 ps). The check takes 2 s and ``make views``
+9 minutes at 12 threads with other work on the machine (run P23).
 
 The Liberty views of run P8 written before this check fail it at 2,684 port
 checks, by up to 294 ps, because they were timed without parasitics, which made
 the model's clock insertion 70 to 95 ps short at SS. With the corners swapped
 the check failed at 2,156 port checks in run P8 (2,238 in run P9, 2,217 in
-run P10, 2,223 in run P11, 2,209 in run P18, 2,168 in run P21). The outputs move most (``out_data`` setup
+run P10, 2,223 in run P11, 2,209 in run P18, 2,168 in run P21, 2,182 in run P23). The outputs move most (``out_data`` setup
 by +163 to +176 ps and hold by -195 to -209 ps at SS), while the inputs move
 less (``in_data`` setup by -16 to +49 ps at SS), so a wrong model is caught
 mainly at the outputs.
@@ -384,8 +386,8 @@ mainly at the outputs.
 
 The fakeram views of the ten macros are typical only and carry a 10% derate at
 SS and FF. Every figure that involves them is therefore an estimate: the
-block's setup and hold slacks (run P21: +10.2 ps setup at SS, +2.3 ps hold at
+block's setup and hold slacks (run P23: +10.9 ps setup at SS, +3.4 ps hold at
 FF), the power (116.9 mW at the full-rate workload) and the static IR drop
-(1.23% on VDD, 1.45% on VDD_SW, 2.10% on VSS), and the macro power of 4.5 mW
+(1.51% on VDD, 1.45% on VDD_SW, 2.09% on VSS), and the macro power of 4.5 mW
 per 256x128 and 2 mW per 128x64 that the IR budget uses. The port budgets of
 sections 2 and 10 do not depend on the macros.

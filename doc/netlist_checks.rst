@@ -275,8 +275,33 @@ writing the netlist and every run of the target.
    ================== ==================== ====== ====================================================== =====
    Target             Design               Result Figures                                                Time
    ================== ==================== ====== ====================================================== =====
-   check-power-cycle  P21 eco 6_final.odb  pass   4,657 cycles, 923 with the clamps closed, traces       334 s
-                                                  equal
+   check-power-cycle  P23 eco 6_final.odb  pass   5,197 cycles, 973 with the clamps closed, traces       643 s
+                                                  equal, both short faults clamped until the power-up
+   check-scan-flush   P23 eco 6_final.odb  pass   16 chains (12 of 994 or 995, 645, 645, 646, 81),       357 s
+                                                  1,175 shifts, every clamp open and
+                                                  ``sw_sleep_ack`` held in every shift
+   check-xcheck       P23 eco 6_final.odb  pass   no unknown control output after reset (698 cycles)     94 s
+   check-clock        P23 eco 6_final.odb  pass   utilization 58.8%, SLVT 5.6%. At SS: ``clk``           149 s
+                                                  insertion 347.4 to 423.7 ps, skew 76.3 ps, ``pclk``
+                                                  skew 3.7 ps, port flops within 26.0 ps of their
+                                                  mean of 371.1 ps. At FF: ``clk`` insertion 200.8
+                                                  to 253.4 ps, skew 52.6 ps, port flops within
+                                                  27.2 ps of their mean of 223.1 ps. From the
+                                                  extracted SPEF
+   check-views        P23 views            pass   795 LEF signal pins, supplies VDD, VDD_SW and VSS,     n/a
+                                                  832 delay tables in each view, fast over slow 0.47
+                                                  to 0.73
+   check-chip         P23 views            pass   1,456 slacks compared at each corner, worst            2 s
+                                                  difference +40.6 ps at SS (tolerance 51) and
+                                                  +31.4 ps at FF (38), both at ``out_ready`` setup
+   check-power-cycle  P22 3_5_place_dp.odb pass   5,218 cycles, 974 with the clamps closed, traces       583 s
+                                                  equal, both short faults clamped until the power-up
+   check-power-cycle  P21 eco 6_final.odb  fail   with the short faults: the clamp enable opens 0        510 s
+                                                  cycles after ``sw_pwr_good`` rises at both, and
+                                                  35 traced cycles differ (unknown values in
+                                                  ``u_classifier.answer_stage``)
+   check-power-cycle  P21 eco 6_final.odb  pass   before the short faults: 4,657 cycles, 923 with the    334 s
+                                                  clamps closed, traces equal
    check-scan-flush   P21 eco 6_final.odb  pass   16 chains (12 of 994 or 995, 645, 645, 646, 81),       310 s
                                                   1,175 shifts, every clamp open and
                                                   ``sw_sleep_ack`` held in every shift
@@ -435,7 +460,15 @@ writing the netlist and every run of the target.
                                                   10.1%, utilization 56.8%
    ================== ==================== ====== ====================================================== =====
 
-The rows marked P21 are of the final (ECO) database of run P21, the run of
+The rows marked P23 are of the final (ECO) database of run P23, the run of
+record of release 1.5, on which ``make signoff`` ran every target of this
+table beside the sign-off run. The row marked P22 is of the placed database
+of run P22 (release 1.5 before its clamp gate was kept), and the first row
+marked P21 is of the testbench with the short faults on run P21's database
+(release 1.4), which fails it because its clamps open when ``sw_pwr_good``
+rises before the sequencer has seen the fall.
+
+The other rows marked P21 are of the final (ECO) database of run P21, the run of
 record of release 1.4, on which ``make signoff`` ran every target of this
 table beside the sign-off run. The three rows after them are of the
 power-cycle testbench with the torn captures of section 4, on the databases

@@ -781,7 +781,7 @@ clock tree, hold buffers and repair add about 8% of cell area after the
 floorplan (run P4), which the utilization above does not count. The
 utilization at the floorplan is 0.8 points above the specified 54%.
 
-The RTL of release 1.5 synthesizes to 90,175 cells, against 80,967 at the
+The RTL of release 1.5 synthesizes to 90,165 cells, against 80,967 at the
 freeze. The difference is the power-fault handling of section 7.4 in the
 egress merge (the cut piece's digest undo, the release stage and the staged
 credit take), the hold answer stages and the holds in flight of the
